@@ -1,0 +1,363 @@
+Mascoutah-ATTN specification
+============================
+
+Mascoutah-ATTN computes chunked streaming self-attention for the speech NPU. A
+chunk is 16 audio frames, and each frame brings INT8 Q, K and V for 4 heads of
+32 dimensions. Every query of a chunk attends to the 128 most recent keys of its
+head: the 112 frames before the chunk and the 16 frames of the chunk itself, in
+both directions within the chunk. The engine is built in ASAP7 at 933 MHz
+(1071.8 ps) as a top level, ``attn_engine``, that holds four copies of one
+hardened partition, ``attn_head``, one per head. The ports, registers and the
+outcome of requests that meet are in the interface note (``doc/interface.rst``).
+
+Function
+--------
+
+For a query frame ``t_q`` of head ``h`` the engine computes
+
+.. math::
+
+   o_d = \mathrm{sat8}\Big(\frac{\text{OUT\_SCALE}}{256} \sum_k w_k\, v_{k,d}\Big),
+   \qquad w_k = \frac{2^{s_k/32}}{\sum_j 2^{s_j/32}}
+
+over the valid keys ``k`` of the window, where ``s_k`` is the scaled and biased
+score of key ``k`` in units of 1/32 of a base-2 exponent. Softmax in base 2 only
+rescales the score, and ``SCORE_SCALE`` absorbs the factor of log2(e). The next
+section gives the exact fixed-point steps. The reference model
+(``model/attn_model.py``) follows them bit for bit, and its tests hold the
+result to floating-point softmax of the same scores within 2 LSB.
+
+Arithmetic
+----------
+
+All shifts of signed values are arithmetic, so a right shift rounds toward
+minus infinity. ``sat(x, n)`` clamps to the n-bit signed range.
+
+Score, for query ``q`` and key ``k`` (INT8 vectors of 32)::
+
+    raw  = sum(q[d] * k[d] for d in 0..31)           21-bit signed
+    s    = sat((raw * SCORE_SCALE) >> 12) + 4 * bias, 16)
+
+``bias`` is the signed byte of the head's ``BIAS`` row at the distance address
+``(t_q - t_k) mod 256``, where ``t_q - t_k`` lies in -15 to 127. ``s`` is in
+units of 1/32, and a ``SCORE_SCALE`` of 0x1000 gives ``s = raw``. The
+saturation applies to the sum, so ``s = sat(floor(raw * SCORE_SCALE / 4096) +
+4 * bias, 16)``.
+
+Running maximum. ``c = (s + 31) >> 5`` is the ceiling of the score in whole
+base-2 units (12-bit signed). The first valid key of a pass sets ``M = c``.
+Every later valid key sets ``M' = max(M, c)`` and the shift amount ``sh =
+min(M' - M, 24)``. Because ``M`` is a whole number, a rise of the maximum is an
+exact shift by whole bits (review finding DR-1).
+
+Weight. ``x = 32 * M' - s`` is at least 0. If ``x >= 320`` the weight is
+``p = 0``; otherwise ``p = T[x mod 32] >> (x div 32)``, with the 32-entry table
+``T[f] = floor(512 * 2^(-f/32) + 0.5)``:
+
++--------+-----+-----+-----+-----+-----+-----+-----+-----+
+| f      | 0   | 1   | 2   | 3   | 4   | 5   | 6   | 7   |
++========+=====+=====+=====+=====+=====+=====+=====+=====+
+| T 0-7  | 512 | 501 | 490 | 480 | 470 | 459 | 450 | 440 |
++--------+-----+-----+-----+-----+-----+-----+-----+-----+
+| T 8-15 | 431 | 421 | 412 | 403 | 395 | 386 | 378 | 370 |
++--------+-----+-----+-----+-----+-----+-----+-----+-----+
+| T 16-23| 362 | 354 | 347 | 339 | 332 | 325 | 318 | 311 |
++--------+-----+-----+-----+-----+-----+-----+-----+-----+
+| T 24-31| 304 | 298 | 292 | 285 | 279 | 273 | 267 | 262 |
++--------+-----+-----+-----+-----+-----+-----+-----+-----+
+
+``p`` is at most 512 (1.0), so it has 10 bits.
+
+Sum and accumulators. For the first valid key of a pass::
+
+    S      = p
+    acc[d] = p * v[d]                 for d in 0..31
+
+and for every later valid key::
+
+    S      = (S >> sh) + p            17-bit unsigned
+    acc[d] = (acc[d] >> sh) + p * v[d]   24-bit signed
+
+The first key loads instead of adding, so a negative accumulator of the
+previous pass cannot leave -1 behind (DR-13). The key that sets the final
+maximum adds ``p >= T[31] = 262``, so ``S`` ends between 262 and 65,536. With
+``p <= 512`` and 128 keys, ``|acc|`` stays within 2^23, and the model asserts
+that it never overflows.
+
+Normalizer, once per row::
+
+    R    = floor(2^32 / S)                            24-bit unsigned
+    G    = (R * OUT_SCALE) >> 16                      25-bit unsigned
+    o[d] = sat((acc[d] * G + 2^23) >> 24, 8)
+
+``OUT_SCALE`` has 8 fraction bits (0x100 is a gain of 1). The output is rounded
+half up and saturated to INT8.
+
+Masking
+-------
+
+Keys older than the start of the stream are masked. Counting the chunks
+accepted since the core reset from 0, chunk ``n`` has ``min(128, 16(n + 1))``
+valid keys, and the masked ones are the oldest. A masked key changes nothing:
+its weight is 0, it does not update ``M``, and the first valid key of the pass
+loads ``M``, ``S`` and the accumulators. The score and the V operand of a
+masked key are also replaced by 0 with a select, so a ring entry that was never
+written cannot reach the arithmetic, in simulation (X) or in a netlist started
+at random. For the same reason the bias table is cleared after every core
+reset.
+
+A weight of 0 alone would not do. If the 112 masked keys of the first chunk
+came first with the lowest score, each would get ``p = 512`` and the sum would
+reach 57,344 before the real keys arrive (second review, case 4).
+
+Chunk schedule
+--------------
+
+All four heads run in lock step under one sequencer in the top. A pass is one
+query against the 128 keys of its head's ring, in ring order from the oldest
+frame. With ``LANES`` = 16 a key slot is 2 cycles: the score array takes 16
+dimensions of K (128 bits) per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Overlaps with
+   * - K and V ingest of the chunk, 128 beats
+     - 128
+     - nothing: the single-port rings are read every cycle of a pass
+   * - Query load of pass 0, ring write settle
+     - 8
+     -
+   * - 16 passes of 128 slots of 2 cycles
+     - 4,096
+     - Q ingest of the next chunk, drain and output of the previous one
+   * - Ring free after the last pass (``RING_FREE``)
+     - 16
+     -
+   * - Chunk period
+     - 4,248
+     - limit 4,400, 3.5% margin
+
+Chunk ``n`` (counted from 0 after the core reset, accepted chunks only) writes
+frame ``f`` of its K and V to ring entry ``(16n + f) mod 128``. Its passes start
+at the ring base ``16(n + 1) mod 128``, so key slot ``j`` is entry ``(base + j)
+mod 128`` and frame offset ``t_q - t_k = f + 112 - j``, where ``f`` is the
+pass's query frame. Pass ``p`` of a chunk computes frame ``p`` for all four
+heads, and its four rows go to output rows ``4p + h``.
+
+- Q of chunk n+1 is accepted while chunk n computes. A query row is free once
+  the pass that uses it has loaded it into its partition, so the stream stalls
+  only row by row.
+- A chunk's queries are loaded into the partitions only after its last beat
+  has been accepted with TLAST, so a dropped chunk never reaches a partition.
+- K and V of chunk n+1 wait until the last pass of chunk n has finished its
+  ring reads.
+- The partition holds the next query in a second register and moves it to the
+  first at ``seq_start``. The drain register takes the finished row, so passes
+  run back to back.
+- A pass starts only when four rows of the output buffer are free for its
+  results, counting rows that are reserved and not yet sent.
+- ``SCORE_SCALE`` and ``OUT_SCALE`` are copied at a chunk's first pass. The
+  score scale goes to the partitions with each ``seq_start``, and the output
+  scale travels with the chunk's rows to the normalizer (second review,
+  case 5).
+
+The throughput figure ``chunk_cycles`` is the largest interval, in ``core_clk``
+cycles, between the last output beats of consecutive chunks in the sustained
+workload (source and sink never stall), counted after the first two chunks.
+With ``LANES`` = 8 the slot is 4 cycles and the limit becomes 8,800.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Stream input
+     - ``attn_stream_in``
+     - AXI4-Stream slave with a skid buffer. Counts the beat position,
+       decodes Q, K and V, checks TLAST and drops malformed chunks.
+   * - Query buffer
+     - ``attn_sram_64x256`` (``fakeram7_64x256``)
+     - Row = (frame, head), written per Q beat, read once per head per pass
+   * - Load bus
+     - ``attn_load_bus``
+     - 256-bit ``ld_data`` with a valid per head. Its driving register is
+       duplicated for the west and east partition pairs.
+   * - Bias table
+     - ``attn_sram_256x32`` (``fakeram7_256x32``)
+     - One byte per head per distance, read once per key slot
+   * - Sequencer
+     - ``attn_sequencer``
+     - Chunk and pass schedule, ring base, valid count, bias address, bias
+       clear after reset, output row reservation
+   * - Normalizer
+     - ``attn_normalizer``
+     - Requests each finished row, divides, scales, rounds and saturates,
+       writes the output buffer
+   * - Output buffer
+     - ``attn_sram_64x256`` (``fakeram7_64x256``)
+     - Row = (frame, head), drained in row order
+   * - Stream output
+     - ``attn_stream_out``
+     - AXI4-Stream master with a skid buffer, TLAST on row 63
+   * - Registers
+     - ``attn_ahb_regs``, ``attn_core_regs``
+     - AHB-Lite front end on ``fabric_clk``, configuration in ``core_clk``,
+       joined by a request and acknowledge handshake
+   * - K and V rings
+     - ``attn_sram_256x64`` (``fakeram_256x64``), two per ring
+     - Entry e is row 2e and 2e+1 of both macros, 128 bits per access
+   * - Score array
+     - ``attn_score``
+     - ``LANES`` INT8 products, adder tree, halves added, scaled, bias added
+   * - Softmax state
+     - ``attn_softmax``
+     - Running maximum, exponent table, running sum
+   * - Value array
+     - ``attn_value``
+     - ``LANES`` products of weight and V, 32 accumulators of 24 bits
+   * - Drain
+     - ``attn_drain``
+     - Drain register and the 17-beat row transfer
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``attn_sram_*``,
+``attn_clock_gate``, ``attn_sync``, ``attn_reset_sync``). Each SRAM wrapper
+has its own behavioural model with plain writes for simulation, because the
+kit's model ORs new data into the old word and the 64x256 macro ships only a
+stub.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Traffic
+   * - K ring, V ring
+     - ``fakeram_256x64``
+     - 4 per head, 16 in all
+     - 16.72 x 42.0
+     - 128 bits read every cycle of a pass, 128 bits written per cycle at ingest
+   * - Query buffer
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 1 write per Q beat, 4 reads per pass
+   * - Output buffer
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 4 writes per pass, 1 read per output beat
+   * - Bias table
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 1 read per key slot, AHB accesses between chunks
+
+The macros are single-port, with a 218 ps clock-to-output and a typical view
+only, so sign-off derates them by 10%. A read returns data on the edge after
+the address. The ring macros have no write mask, so an entry is written as two
+whole rows.
+
+Key slot pipeline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - KR
+     - K read, half a key (128 bits)
+   * - SM, ST
+     - 16 products, adder tree
+   * - SC1, SC2
+     - halves added and multiplied by the scale, then shifted, biased and
+       saturated
+   * - MX
+     - ``c``, new maximum ``M'``, shift amount, exponent argument ``x``
+   * - EX
+     - table look-up and shift, weight ``p``
+   * - VM
+     - ``p`` times V, with the V read timed to meet it
+   * - AC
+     - ``acc = (acc >> sh) + product`` and ``S = (S >> sh) + p``
+
+The score path is feed-forward and can take extra stages where timing asks for
+them. Two recurrences must close inside the slot: MX compares one score with
+the running maximum once per slot, and AC updates each half of the
+accumulators once per slot, as a single-cycle path from a register through the
+shifter and the adder. The shift amount is registered after MX and replicated,
+so its fan-out to 384 accumulator bits per cycle is not in the loop.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` (1071.8 ps) runs the datapath, the SRAMs and the partitions.
+  ``fabric_clk`` (2,500 ps) runs the AHB-Lite front end and is asynchronous to
+  ``core_clk``.
+- Crossings are two-flop synchronizers on toggles and levels, with held data
+  qualified by them: the request toggle and its held address and data into
+  ``core_clk``, the acknowledge toggle and its held read data into
+  ``fabric_clk``, each reset's copy into the other domain, and the status
+  levels ``INIT_BUSY`` and ``CHUNK_ACTIVE``.
+- ``core_rst_n`` goes through a two-flop synchronizer that asserts and releases
+  synchronously (second review, case 3). The registered reset drives the core
+  flops and gates ``s_axis_tready`` and ``m_axis_tvalid``, so both ports drop
+  in the first cycle of reset from a flop, with the same timing as other
+  outputs.
+- ``ahb_hresetn`` is the bus HRESETn, already synchronous to ``fabric_clk``, so
+  the fabric side uses it directly and can take the first access after it.
+  Only its copy into ``core_clk`` is synchronized.
+- Every flop resets synchronously, because ASAP7 has no scan flop with an
+  asynchronous reset. The synchronizers are outside the scan chains.
+- Each half of the request and acknowledge handshake is held in reset by its
+  own reset or by the synchronized copy of the other domain's reset, so both
+  toggles restart from 0 whatever the parity of earlier accesses (DR-5). An
+  access outstanding when the core resets ends with ERROR.
+- Every clock gate's enable includes the reset, so a gated register sees an
+  edge while its reset is asserted (DR-8).
+
+Each reset must be held low for at least 20 ns with both clocks running. That
+covers the core synchronizer (3 ``core_clk`` edges), the partitions' registered
+reset (2 more), and the other domain's copy (3 ``fabric_clk`` edges, 7.5 ns),
+with margin for the copy to be held long enough to clear the far half of the
+handshake.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1071.8 ps
+     - 2,500 ps
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Every flop outside the synchronizers is a scan flop. There are 21 chains: 4 in
+each partition, 4 on ``core_clk`` and 1 on ``fabric_clk`` in the top. They are
+ordered by placement and never cross a level or a clock domain. In shift every
+clock gate is open through its test enable (``scan_en``), and ``test_mode``
+bypasses both reset synchronizers.
