@@ -95,7 +95,9 @@ A malformed chunk is dropped and the engine resynchronizes at the next chunk:
   and the next beat is beat 0 of a new chunk.
 - No TLAST on beat 191: the chunk is dropped, and beats are accepted and
   discarded up to and including the next beat with TLAST. The beat after that
-  is beat 0 of a new chunk.
+  is beat 0 of a new chunk. The discarded beats belong to no chunk and do not
+  add to ``DROP_COUNT``, even when they are a whole chunk that followed
+  directly.
 
 A dropped chunk does not advance the key ring and produces no output. Its K and
 V beats may already have been written into ring entries, but only into the 16

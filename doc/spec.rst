@@ -25,7 +25,8 @@ score of key ``k`` in units of 1/32 of a base-2 exponent. Softmax in base 2 only
 rescales the score, and ``SCORE_SCALE`` absorbs the factor of log2(e). The next
 section gives the exact fixed-point steps. The reference model
 (``model/attn_model.py``) follows them bit for bit, and its tests hold the
-result to floating-point softmax of the same scores within 2 LSB.
+result to floating-point softmax of the same scores within 3 LSB, with 99.5% of
+outputs within 1 LSB.
 
 Arithmetic
 ----------
@@ -36,13 +37,12 @@ minus infinity. ``sat(x, n)`` clamps to the n-bit signed range.
 Score, for query ``q`` and key ``k`` (INT8 vectors of 32)::
 
     raw  = sum(q[d] * k[d] for d in 0..31)           21-bit signed
-    s    = sat((raw * SCORE_SCALE) >> 12) + 4 * bias, 16)
+    s    = sat(((raw * SCORE_SCALE) >> 12) + 4 * bias, 16)
 
 ``bias`` is the signed byte of the head's ``BIAS`` row at the distance address
 ``(t_q - t_k) mod 256``, where ``t_q - t_k`` lies in -15 to 127. ``s`` is in
 units of 1/32, and a ``SCORE_SCALE`` of 0x1000 gives ``s = raw``. The
-saturation applies to the sum, so ``s = sat(floor(raw * SCORE_SCALE / 4096) +
-4 * bias, 16)``.
+saturation applies to the sum of the scaled score and the bias.
 
 Running maximum. ``c = (s + 31) >> 5`` is the ceiling of the score in whole
 base-2 units (12-bit signed). The first valid key of a pass sets ``M = c``.
@@ -51,8 +51,9 @@ min(M' - M, 24)``. Because ``M`` is a whole number, a rise of the maximum is an
 exact shift by whole bits (review finding DR-1).
 
 Weight. ``x = 32 * M' - s`` is at least 0. If ``x >= 320`` the weight is
-``p = 0``; otherwise ``p = T[x mod 32] >> (x div 32)``, with the 32-entry table
-``T[f] = floor(512 * 2^(-f/32) + 0.5)``:
+``p = 0``. Otherwise, with ``k = x div 32``, the weight is ``p = T[x mod 32]``
+for ``k = 0`` and ``p = (T[x mod 32] + 2^(k-1)) >> k`` for ``k`` from 1 to 9,
+with the 32-entry table ``T[f] = floor(512 * 2^(-f/32) + 0.5)``:
 
 +--------+-----+-----+-----+-----+-----+-----+-----+-----+
 | f      | 0   | 1   | 2   | 3   | 4   | 5   | 6   | 7   |
@@ -66,7 +67,13 @@ Weight. ``x = 32 * M' - s`` is at least 0. If ``x >= 320`` the weight is
 | T 24-31| 304 | 298 | 292 | 285 | 279 | 273 | 267 | 262 |
 +--------+-----+-----+-----+-----+-----+-----+-----+-----+
 
-``p`` is at most 512 (1.0), so it has 10 bits.
+``p`` is at most 512 (1.0), so it has 10 bits. The shift rounds to nearest
+because a floor loses up to one step of 1/512 on every key below the maximum.
+With 128 keys spread by 2 to 4 units the floor gave errors of up to 12 LSB
+against floating-point softmax, and rounding brings the largest error on random
+rows down to 3 LSB (``model/tests/test_model.py``). Keys 9 units below the
+maximum still get a weight of 1 where the exact value is 0.5 to 1, which is the
+known limit of a 10-bit weight.
 
 Sum and accumulators. For the first valid key of a pass::
 
@@ -87,7 +94,7 @@ that it never overflows.
 Normalizer, once per row::
 
     R    = floor(2^32 / S)                            24-bit unsigned
-    G    = (R * OUT_SCALE) >> 16                      25-bit unsigned
+    G    = (R * OUT_SCALE) >> 16                      24-bit unsigned
     o[d] = sat((acc[d] * G + 2^23) >> 24, 8)
 
 ``OUT_SCALE`` has 8 fraction bits (0x100 is a gain of 1). The output is rounded

@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan added five cases (R2-1 to R2-5). Every finding below gives
+its failing case, its severity (S serious, m minor), the fix or the reason for
+none, and the test or run that covers it. Bench runs are those of
+``tb/attn_engine_tb.sv`` (selected by ``+test=``), model tests are in
+``model/tests/test_model.py``, and flow checks are in ``scripts/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - S
+     - A maximum kept with its fraction can only be followed by whole-bit
+       shifts. Key 0 at 3.0 with v = 100 and key 1 at 3.5 with v = 0 give
+       50 instead of 41.4.
+     - The maximum is a whole number (the ceiling of the score in base-2
+       units), the weight ``2^(s - M)`` is at most 1 from a 32-entry table,
+       and the accumulators fit 24 bits.
+     - Model tests against floating-point softmax (2 LSB); bench run
+       ``numerics`` with the ``rises`` case.
+   * - DR-2
+     - S
+     - With ``m_axis_tready`` reaching only a flop, the output register
+       repeats or drops a beat. ``ahb_hreadyout`` must answer IDLE with zero
+       wait.
+     - The rule that ports go straight to flops holds for data bits.
+       ``m_axis_tready`` drives the output register's enable, and
+       ``ahb_hreadyout`` is registered.
+     - Bench run ``stalls``; port timing at the budgets.
+   * - DR-3
+     - S
+     - A drain ready registered on both sides of the boundary acts two
+       cycles late, and three beats overrun the normalizer.
+     - Drain by row request: 17 beats back to back, sum first, requested only
+       when the normalizer can take the row.
+     - Bench run ``stalls`` with a sink stall longer than a chunk.
+   * - DR-4
+     - S
+     - With 12 lanes the slot is 3 cycles, the chunk takes 6,282 cycles
+       against 5,867, and a read spans two SRAM rows.
+     - ``LANES`` is 16 or 8 only.
+     - Cell count at the first synthesis; ``chunk_cycles`` in run
+       ``workload``.
+   * - DR-5
+     - S
+     - After a reset of one side, a toggle handshake sees a phantom or a
+       repeated access, depending on the parity of earlier accesses.
+     - Each half is held in reset by its own reset or the synchronized copy
+       of the other's, so both toggles restart at 0. An access outstanding
+       at a core reset ends with ERROR.
+     - Bench runs ``reset_core`` and ``reset_fabric``: a reset in every
+       cycle of an access after even and odd access counts.
+   * - DR-6
+     - S
+     - ``core_rst_n`` falls just after an edge with ``s_axis_tvalid`` high.
+       The ready flop is still high at the next edge, so the source counts a
+       beat that the engine drops.
+     - Both stream handshakes are gated by the registered core reset, which
+       now asserts on the clock (R2-3), so the gate acts in the same cycle as
+       the internal reset.
+     - Bench run ``reset_core``: a reset at each phase of a beat, beats
+       counted at both ends.
+   * - DR-7
+     - S
+     - A fabric reset synchronized by two flops keeps the slave in reset for
+       two edges after HRESETn rises, and the first write is lost with OKAY.
+     - ``ahb_hresetn`` is used directly, being synchronous to
+       ``fabric_clk``. Only its copy into ``core_clk`` is synchronized.
+     - Bench runs ``reset_fabric`` and ``reset_core``: an access in the first
+       cycle after each reset ends.
+   * - DR-8
+     - S
+     - A clock gate enabled by the load alone gives a stalled register no
+       edge during a synchronous reset, so ``m_axis_tvalid`` keeps a stale 1.
+     - Every clock gate's enable includes the reset.
+     - Four-state reset simulation with a reset during a sink stall
+       (``scripts/xprop_reset``); equivalence.
+   * - DR-9
+     - S
+     - 52% utilization on the plan's base is 59% on the tools' base, so the
+       flow and the check disagree.
+     - Utilization is standard cells with taps, without fill, at global
+       placement, over the core less macros and halos. The flow sets the
+       core outline from it.
+     - Floorplan check in CI (``scripts/check_floorplan.py``).
+   * - DR-10
+     - S
+     - The locked cell ceilings are twice the plan, so the size check passes
+       a partition of 78,000 cells.
+     - None to the limit, which is a ceiling against runaway synthesis. The
+       plan is held by the placed-cell count against 26,000 and 15,000.
+     - README targets table, from the floorplan check.
+   * - DR-11
+     - m
+     - A sink stall longer than a chunk lets a pass overwrite unsent output
+       rows.
+     - A pass starts only with four free output rows.
+     - Bench run ``stalls``.
+   * - DR-12
+     - m
+     - A zero weight lets an unwritten entry's X into the maximum, and the
+       bias table is read before software writes it.
+     - Masking by select on the score and the V operand, and the bias table
+       cleared after a core reset.
+     - Bench run ``numerics`` with ``masked_low``; gate-level simulation from
+       random starts.
+   * - DR-13
+     - m
+     - Restarting by a saturating shift leaves -1 in a negative accumulator.
+     - The first valid key of a pass loads.
+     - Model tests; bench run ``numerics`` with ``rises``.
+   * - DR-14
+     - m
+     - One score stage (add, scale multiply, bias add) needs about 1.3 ns at
+       SS.
+     - Two or more stages. The score path is feed-forward.
+     - Placed timing at SS.
+   * - DR-15
+     - m
+     - Buses said to pass the keep-out on M5 to M7, but M5 and M7 are
+       vertical. Only M6 crosses it east to west.
+     - Most signals pass below it on M2 and M4 in the spine.
+     - Global-route congestion map of the top.
+   * - DR-16
+     - m
+     - The flop estimates were low.
+     - Raised to about 3,700 per head and 3,200 in the top. Chains sized from
+       them.
+     - First synthesis.
+   * - DR-17
+     - m
+     - Configuration read straight from fabric flops changes mid-pass on a
+       fabric reset.
+     - Configuration lives in ``core_clk``.
+     - Bench run ``reset_fabric``: a fabric reset alone in mid-traffic.
+   * - R2-1
+     - S
+     - A core reset after 100 beats of a chunk: the source sends the
+       remaining 92, the engine sees TLAST at position 91, and every later
+       chunk is shifted by 92 beats.
+     - A chunk with an early TLAST is dropped and the next beat starts a new
+       chunk. A chunk without TLAST on beat 191 is dropped and beats are
+       discarded through the next TLAST. A dropped chunk does not advance
+       the ring.
+     - Model tests of the drop rules; bench runs ``malformed`` and
+       ``reset_core``.
+   * - R2-2
+     - S
+     - Bias writes accepted about 50 core cycles after a core reset are
+       erased later by the 256-cycle clear.
+     - ``BIAS`` accesses get ERROR until the clear has finished, a window
+       stated in fabric cycles, with ``STATUS.INIT_BUSY`` to poll.
+     - Bench run ``reset_core``: an accepted write after the reset persists.
+   * - R2-3
+     - S
+     - The asynchronous assertion of the core reset drops
+       ``s_axis_tready`` less than 200 ps before an edge, inside the source's
+       40% budget.
+     - The core reset asserts and releases through the synchronizer. The
+       registered reset gates both handshakes, and the minimum reset length
+       includes the synchronizer.
+     - Port timing of ``s_axis_tready`` and ``m_axis_tvalid`` at sign-off;
+       bench run ``reset_core``.
+   * - R2-4
+     - S
+     - Masked keys with a zero-weight rule still set the maximum and add 512
+       each to the sum. With 16 real keys clamped low, outputs are one eighth
+       of their value.
+     - A masked key has weight 0, does not update the maximum, and the first
+       valid key loads the maximum, the sum and the accumulators.
+     - Model test of 112 masked keys with low real scores; bench run
+       ``numerics`` with ``masked_low``.
+   * - R2-5
+     - m
+     - A score scale written while key 60 of a pass is scored mixes two
+       scales in one softmax, and the model cannot predict the row.
+     - Both scales are copied at a chunk's first pass and carried with its
+       rows. ``BIAS`` accesses get ERROR while a chunk is active, with
+       ``STATUS.CHUNK_ACTIVE`` to poll.
+     - Bench run ``regs``: scale writes during a chunk.
