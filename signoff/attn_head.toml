@@ -1,0 +1,39 @@
+include = "signoff/attn_head.limits.toml"
+design = "designs/attn_head.json"
+patience = 4
+
+[files]
+synth = "build/attn_head/synth.v"
+odb = "build/attn_head/final.odb"
+gds = "build/attn_head/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_head_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_head_shift.sdc"]
+
+# Partition budgets: every port is registered on both sides of the boundary,
+# so each side starts with half a period.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
