@@ -194,9 +194,15 @@ Bus timing
   OKAY.
 - ``ID`` and ``STATUS`` are answered with zero wait states.
 - A core-domain access inserts wait states while it is carried into
-  ``core_clk`` by a request and acknowledge handshake: about 3 ``fabric_clk``
-  cycles plus 3 ``core_clk`` cycles. The bus master must keep ``ahb_hwdata``
-  stable for the whole data phase, as AHB-Lite requires.
+  ``core_clk`` by a request and acknowledge handshake. A register access
+  takes 4 or 5 wait states and a ``BIAS`` access 5 or 6 in simulation, and at
+  most 7 and 8 with every synchronizer taking an extra cycle. The bus master
+  must keep ``ahb_hwdata`` stable for the whole data phase, as AHB-Lite
+  requires.
+- Errors found at the address phase (size, alignment, offset, a write to a
+  read-only register, the core in reset) are answered by the fabric side and
+  never reach the core. Only the ``BIAS`` busy cases are decided in
+  ``core_clk``.
 - ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high.
 
@@ -205,7 +211,9 @@ A core-domain access gets ERROR in these cases, and has no effect:
 - the core is in reset (``STATUS.CORE_RESET``). After ``core_rst_n`` rises, an
   access whose address phase starts 8 or more ``fabric_clk`` cycles later is
   answered normally; an earlier one may get ERROR;
-- the core enters reset while the access waits for its acknowledge;
+- the core enters reset while the access waits for its acknowledge. If the
+  acknowledge reaches the fabric side first, the access ends with OKAY and the
+  reset then clears its effect;
 - a ``BIAS`` access while the bias table is being cleared after a core reset
   (``STATUS.INIT_BUSY``). The clear takes 256 ``core_clk`` cycles, so a
   ``BIAS`` access whose address phase starts 130 or more ``fabric_clk`` cycles
