@@ -32,6 +32,16 @@ output_pct = [0, 50]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The partition is tested where it stands, so the top's memories appear in
+# its bench.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
