@@ -32,10 +32,14 @@ module attn_engine (
 
   // CORE RESET
   // Every core flop resets synchronously from a registered copy of the
-  // synchronizer output, and each partition gets a copy of its own.
+  // synchronizer output. Each partition and each stream port gets a copy of
+  // its own, because the stream handshakes are gated by the reset and sit at
+  // opposite ends of the spine.
   logic       core_sync_rst_n;
   logic       rst_n;
   logic [3:0] head_rst_n;
+  logic       stream_in_rst_n;
+  logic       stream_out_rst_n;
 
   attn_reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -47,6 +51,8 @@ module attn_engine (
   always_ff @(posedge core_clk) begin
     rst_n <= core_sync_rst_n;
     head_rst_n <= {4{core_sync_rst_n}};
+    stream_in_rst_n <= core_sync_rst_n;
+    stream_out_rst_n <= core_sync_rst_n;
   end
 
   // REGISTERS
@@ -142,7 +148,7 @@ module attn_engine (
 
   attn_stream_in u_stream_in (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (stream_in_rst_n),
     .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -381,7 +387,7 @@ module attn_engine (
 
   attn_stream_out u_stream_out (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (stream_out_rst_n),
     .scan_en      (scan_en),
     .row_write    (row_write),
     .row_addr     (row_addr),

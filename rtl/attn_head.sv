@@ -197,6 +197,7 @@ module attn_head
   logic [LANES*8-1:0]   key;
   logic                 key_valid;
   logic [PART_BITS-1:0] key_part;
+  logic [LANES/2*PART_BITS-1:0] key_part_copy;
   logic                 key_begin;
   logic                 key_masked;
   logic                 key_first;
@@ -224,6 +225,7 @@ module attn_head
     .read_data       (key),
     .read_valid      (key_valid),
     .read_part       (key_part),
+    .read_part_copy  (key_part_copy),
     .read_begin      (key_begin),
     .read_masked     (key_masked),
     .read_first      (key_first),
@@ -241,6 +243,7 @@ module attn_head
     .key         (key),
     .key_valid   (key_valid),
     .key_part    (key_part),
+    .key_part_copy (key_part_copy),
     .key_begin   (key_begin),
     .key_masked  (key_masked),
     .key_first   (key_first),
@@ -301,6 +304,7 @@ module attn_head
     .read_data       (value),
     .read_valid      (value_valid),
     .read_part       (value_part),
+    .read_part_copy  (),
     .read_begin      (value_begin),
     .read_masked     (value_masked),
     .read_first      (value_first),

@@ -21,6 +21,7 @@ module attn_ring #(
   output logic [LANES*8-1:0]   read_data,
   output logic                 read_valid,
   output logic [PART_BITS-1:0] read_part,
+  output logic [LANES/2*PART_BITS-1:0] read_part_copy, // one copy for every two lanes
   output logic                 read_begin,     // slot 0, part 0
   output logic                 read_masked,
   output logic                 read_first,     // first valid slot of the pass
@@ -170,6 +171,17 @@ module attn_ring #(
       read_masked <= access_masked;
       read_first <= access_first;
       read_final <= access_final;
+    end
+  end
+
+  // The part select steers every query multiplexer of the score array, so it
+  // is registered once for every two lanes. The keep attribute stops
+  // synthesis from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_part_copy <= '0;
+    end else begin
+      read_part_copy <= {(LANES/2){access_part}};
     end
   end
 

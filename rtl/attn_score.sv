@@ -14,6 +14,7 @@ module attn_score #(
   input  logic [LANES*8-1:0]   key,
   input  logic                 key_valid,
   input  logic [PART_BITS-1:0] key_part,
+  input  logic [LANES/2*PART_BITS-1:0] key_part_copy, // one copy for every two lanes
   input  logic                 key_begin,
   input  logic                 key_masked,
   input  logic                 key_first,
@@ -33,7 +34,12 @@ module attn_score #(
   logic                 product_masked;
   logic                 product_first;
 
-  assign query_part = query[key_part*LANES*8 +: LANES*8];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_query
+    logic [PART_BITS-1:0] lane_part;
+
+    assign lane_part = key_part_copy[(lane/2)*PART_BITS +: PART_BITS];
+    assign query_part[8*lane +: 8] = query[lane_part*LANES*8 + 8*lane +: 8];
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin

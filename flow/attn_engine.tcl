@@ -1,0 +1,82 @@
+set partitions {attn_head}              ;# hardened below this level, read from their abstracts
+
+# OUTLINE
+# The die is two partition columns with the center channel by two partition
+# rows with the spine, inside the margin.
+set place_density 0.60
+
+# MACROS
+# Partitions take the corners, with their pin edges facing the spine and
+# their clock pins at the center. Spine macros stand at mid-height: the query
+# buffer at the west end behind the stream input, the bias table west of the
+# keep-out, and the output buffer at the east end under u_head1, each with
+# its pins facing west toward the logic that writes it.
+set macro_halo 5.0
+set partition_plan {
+  u_head0 R0   0 1
+  u_head1 MY   1 1
+  u_head2 MX   0 0
+  u_head3 R180 1 0
+}                                       ;# instance orientation column row
+set spine_macro_plan {
+  *u_query_buffer*  fakeram7_64x256 R0 west    24.0
+  *u_bias_table*    fakeram7_256x32 R0 keepout 12.0
+  *u_output_buffer* fakeram7_64x256 R0 east    10.0
+}                                       ;# pattern master orientation anchor distance
+
+# KEEP-OUT
+set keepout_size 14.0
+set keepout_center_x 0.40               ;# of the die width
+set keepout_center_y 0.55               ;# of the die height
+set keepout_halo 1.0                    ;# rows cut beyond the keep-out, um
+
+# PINS
+# The input stream enters the spine from the west on M4 and M6. Everything
+# else is on M7 and reaches the spine over the partitions: the output stream
+# from the north edge over u_head1, and the bus, clocks, resets and test
+# ports from the south edge near the center, where the registers and
+# crossings sit. core_clk comes up the center channel.
+set pin_groups {
+  {s_axis_*}                             left   {$spine_y0 + 3} {$spine_y1 - 3}   {M4 M6}
+  {m_axis_*}                             top    {$east_x + 4} {$core_x1 - 4}      M7
+  {ahb_*}                                bottom {0.20 * $die_width} {0.44 * $die_width} M7
+  {fabric_clk core_rst_n}                bottom {0.45 * $die_width} {0.47 * $die_width} M7
+  {core_clk}                             bottom {$east_x - $engine_channel / 2} {$east_x - $engine_channel / 2} M7
+  {scan_en test_mode scan_in* scan_out*} bottom {0.56 * $die_width} {0.80 * $die_width} M7
+}                                       ;# ports edge start end layers
+
+# TAPS
+set tap_distance 25
+set row_min_width 2.0
+
+# POWER
+# The spine has the partition's rails and straps. M7 straps cover the die and
+# join the partitions' M6 supply pins, and M8 and M9 straps stand in for the
+# SoC grid above. Vias from M6 to M7 and from M8 to M9 are spread to keep the
+# cut spacing of the kit's rules.
+set rail_width 0.018
+set strap_layers {
+  M5 0.12  0.072 5.4  0.300
+  M6 0.288 0.096 5.4  0.513
+  M7 0.544 0.128 10.8 2.0
+  M8 1.6   0.4   20.0 4.0
+  M9 1.6   0.4   20.0 4.0
+}                                       ;# layer width spacing pitch offset
+set grid_connections {
+  M1 M2 {}
+  M2 M5 {}
+  M5 M6 {}
+  M6 M7 0.078
+  M7 M8 {}
+  M8 M9 0.114
+}                                       ;# lower upper cut_pitch
+set supply_pin_layers M9
+set macro_connections {
+  fakeram7_64x256 M4 M5 {}
+  fakeram7_256x32 M4 M5 {}
+  attn_head       M6 M7 0.078
+}                                       ;# master lower upper cut_pitch
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,59 @@
+set partitions {}                       ;# no hardened blocks below this level
+
+# OUTLINE
+set target_utilization 0.52
+set core_margin 1.08                    ;# die edge to core, keeps M5 straps off the pins
+set tap_area_per_row 0.17               ;# taps and endcaps of one row, um2
+set place_density 0.64
+
+# RING MACROS
+# The four macros stand along the north edge. Each ring is a mirrored pair
+# whose pin edges face each other across a channel above its own array: the
+# K ring on the west over the score array, the V ring on the east over the
+# value array. Macro 0 of a ring, which holds the low 64 bits, is the west one.
+set ring_master fakeram_256x64
+set ring_patterns {*u_k_ring* *u_v_ring*}
+set macro_halo 5.0                      ;# also the rows cut around each macro
+set pin_channel 16.0                    ;# between the pin edges of a pair, room for hold buffers
+
+# PINS
+# All pins are on the south edge, which faces the spine. West to east for the
+# R0 copy: reset and scan, the sequencer group over the score array, the load
+# bus in the middle, the drain group over the value array, and the clock at
+# the south-east corner, the inner corner of every copy. Pins use M5 alone:
+# a mirrored copy can put the tracks of one vertical layer on the top's
+# tracks, never those of M3 and M5 together.
+set pin_groups {
+  {rst_n scan_en scan_in* scan_out*}    bottom {0.03 * $die_width} {0.10 * $die_width} M5
+  {seq_*}                               bottom {0.12 * $die_width} {0.28 * $die_width} M5
+  {ld_*}                                bottom {0.30 * $die_width} {0.70 * $die_width} M5
+  {drn_*}                               bottom {0.72 * $die_width} {0.88 * $die_width} M5
+  {core_clk}                            bottom {$die_width - 1.5} {$die_width - 1.5} M5
+}                                       ;# ports edge start end layers
+
+# TAPS
+set tap_distance 25
+set row_min_width 2.0
+
+# POWER
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the supply pins
+# that the engine reaches from M7. The ring macros have their supply on M4
+# and join the M5 straps that cross them.
+set rail_width 0.018
+set strap_layers {
+  M5 0.12  0.072 5.4 0.300
+  M6 0.288 0.096 5.4 0.513
+}                                       ;# layer width spacing pitch offset
+set grid_connections {
+  M1 M2 {}
+  M2 M5 {}
+  M5 M6 {}
+}                                       ;# lower upper cut_pitch
+set supply_pin_layers M6
+set macro_connections {
+  fakeram_256x64 M4 M5 {}
+}                                       ;# master lower upper cut_pitch
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6

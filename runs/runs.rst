@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one flow run at 1071.8 ps, SS for setup and FF for hold, with
+5% OCV and 32 ps of setup uncertainty. Placement figures use ideal clocks.
+Runs that decided something have a record of their own beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS FF (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``place1``
+     - attn_head
+     - detailed placement
+     - +0.3 (-118.2 before repair)
+     - 0
+     - -0.7 (ideal clock)
+     - not routed
+     - not run
+     - 7,268
+   * - ``place1``
+     - attn_engine
+     - detailed placement
+     - +38.4 (-149.7 before repair)
+     - 0
+     - -12.8 (ideal clock)
+     - not routed
+     - not run
+     - 60,500 with the partitions
