@@ -142,20 +142,33 @@ foreach entry $order {
   set tie_net [$out_port getNet]
   $out_port disconnect
   $out_port connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+  # Synthesis may have buffered the RTL tie on its way to the port, so the
+  # dead buffers are removed back to the tie cell.
+  set dead_net $tie_net
+  while {$dead_net ne "NULL" && [llength [$dead_net getBTerms]] == 0} {
     set loads 0
     set drivers {}
-    foreach iterm [$tie_net getITerms] {
+    foreach iterm [$dead_net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
+        lappend drivers $iterm
       } else {
         incr loads
       }
     }
-    if {$loads == 0 && [llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $tie_net
+    if {$loads != 0 || [llength $drivers] != 1} {
+      break
     }
+    set driver [[lindex $drivers 0] getInst]
+    set master [[$driver getMaster] getName]
+    set next_net "NULL"
+    if {[string match BUF* $master]} {
+      set next_net [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dead_net
+    set dead_net $next_net
   }
 
   puts $report "chain $bit $clock scan_in\[$bit\] scan_out\[$bit\] [llength $flops]"

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from fnmatch import fnmatch
+from pathlib import Path
+
+# TARGETS
+# Figures of the specification and the plan. Utilization is held to the
+# partition's target within 3 points, and the placed cell count to the plan
+# within 25%. The partition is read at global placement, where its target is
+# set and where CI stops. The top is read after legalization, because repair
+# buffers of global placement may still sit in the keep-out.
+UTILIZATION_TOLERANCE = 3.0
+CELL_TOLERANCE = 0.25
+SLVT_SHARE_MAX = 0.25
+TARGETS = {
+    "attn_head": {
+        "database": "global_place.odb",
+        "utilization": 52.0,
+        "cells": 26000,
+        "top_layer": "M6",
+        "supply_top_layer": "M6",
+        "chains": {"core_clk": 4},
+    },
+    "attn_engine": {
+        "database": "placed.odb",
+        "utilization": None,
+        "cells": 15000,
+        "top_layer": "M7",
+        "supply_top_layer": "M9",
+        "chains": {"core_clk": 4, "fabric_clk": 1},
+        "orientations": {"u_head0": "R0", "u_head1": "MY", "u_head2": "MX", "u_head3": "R180"},
+        "keepout": {"size": 14.0, "center_x": 0.40, "center_y": 0.55, "layers": ["M1", "M2", "M3", "M4"]},
+        "channel_max": 10.0,
+        "aspect": 1.2,
+        "pin_sides": [
+            (["s_axis_*"], "west"),
+            (["m_axis_*"], "north"),
+            (["ahb_*"], "south"),
+            (["core_clk", "fabric_clk", "core_rst_n"], "south"),
+            (["scan_en", "test_mode", "scan_in*", "scan_out*"], "south"),
+        ],
+    },
+}
+ASPECT_TOLERANCE = 0.05
+SNAP = 0.005                            # um, rounding of boxes to the database grid
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL")
+SYNCHRONIZER = re.compile(r"_sync\.stage\d")
+CHAIN_HEADER = re.compile(r"^chain (\d+) (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise CheckError(f"unknown layer {name}")
+    return int(match.group(1))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - SNAP and b[0] < a[2] - SNAP and a[1] < b[3] - SNAP and b[1] < a[3] - SNAP
+
+
+def contains(outer, inner):
+    return (outer[0] <= inner[0] + SNAP and outer[1] <= inner[1] + SNAP
+            and outer[2] >= inner[2] - SNAP and outer[3] >= inner[3] - SNAP)
+
+
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        middle_x = (x0 + x1) / 2
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] < middle_x < box[2])
+        for y0, y1 in zip(ys, ys[1:]):
+            middle_y = (y0 + y1) / 2
+            if any(low < middle_y < high for low, high in spans):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def side_of(box, die):
+    distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    return min(distances, key=distances.get)
+
+
+# FACTS
+def dump_facts(database, settings, path):
+    for name in (database, settings):
+        if not Path(name).is_file():
+            raise CheckError(f"{name} not found")
+    environment = dict(os.environ, FACTS_DB=str(database), FACTS_SETTINGS=str(settings))
+    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", "scripts/floorplan_facts.tcl"]
+    try:
+        with open(path, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=600)
+    except FileNotFoundError:
+        raise CheckError("openroad not found")
+    except subprocess.TimeoutExpired:
+        raise CheckError("the facts dump timed out")
+    if result.returncode != 0:
+        raise CheckError(f"the facts dump failed (log {path})")
+
+
+def read_facts(path):
+    facts = {"settings": {}, "rows": [], "insts": {}, "iterms": {}, "pins": [], "blockages": [],
+             "obstructions": [], "swires": []}
+    finished = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
+            if kind == "setting":
+                facts["settings"][fields[1]] = fields[2:]
+            elif kind == "level":
+                facts["level"] = fields[1]
+            elif kind in ("die", "core"):
+                facts[kind] = tuple(float(value) for value in fields[1:5])
+            elif kind == "row":
+                facts["rows"].append(tuple(float(value) for value in fields[1:5]))
+            elif kind == "inst":
+                name = fields[1].replace("\\", "")
+                facts["insts"][name] = {"master": fields[2], "type": fields[3], "orient": fields[4],
+                                        "status": fields[5], "box": tuple(float(value) for value in fields[6:10])}
+            elif kind == "iterm":
+                facts["iterms"].setdefault(fields[1].replace("\\", ""), []).append(
+                    (fields[2], tuple(float(value) for value in fields[3:7])))
+            elif kind == "pin":
+                box = None if fields[4] == "NONE" else tuple(float(value) for value in fields[5:9])
+                facts["pins"].append({"name": fields[1], "type": fields[2], "layer": fields[4], "box": box})
+            elif kind == "blockage":
+                facts["blockages"].append((fields[1], tuple(float(value) for value in fields[2:6])))
+            elif kind == "obstruction":
+                facts["obstructions"].append((fields[1], tuple(float(value) for value in fields[2:6])))
+            elif kind == "swire":
+                facts["swires"].append((fields[1], fields[2], tuple(float(value) for value in fields[3:7])))
+            elif kind == "end":
+                finished = True
+            else:
+                raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
+            if kind in ("die", "core", "row", "inst", "iterm", "blockage", "obstruction", "swire") and \
+                    len(fields) != {"die": 5, "core": 5, "row": 5, "inst": 10, "iterm": 7, "blockage": 6,
+                                    "obstruction": 6, "swire": 7}[kind]:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
+    for section in ("level", "die", "core"):
+        if section not in facts:
+            raise CheckError(f"{path} has no {section} line")
+    if not finished or not facts["insts"] or not facts["pins"]:
+        raise CheckError(f"{path} is incomplete")
+    return facts
+
+
+def read_chains(path):
+    if not Path(path).is_file():
+        raise CheckError(f"chain file {path} not found")
+    chains = []
+    lines = Path(path).read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        match = CHAIN_HEADER.match(lines[index])
+        if not match:
+            raise CheckError(f"{path}:{index + 1}: expected a chain header, found '{lines[index][:80]}'")
+        length = int(match.group(5))
+        flops = lines[index + 1:index + 1 + length]
+        if len(flops) != length or any(not re.fullmatch(r"\S+", name) or CHAIN_HEADER.match(name) for name in flops):
+            raise CheckError(f"{path}:{index + 1}: chain {match.group(1)} does not list {length} flop names")
+        chains.append({"bit": int(match.group(1)), "clock": match.group(2), "flops": flops})
+        index += 1 + length
+    return chains
+
+
+def setting(facts, name):
+    if name not in facts["settings"]:
+        raise CheckError(f"flow setting {name} not found")
+    return facts["settings"][name]
+
+
+# CHECKS
+def check_level(level, facts, chains, results):
+    target = TARGETS[level]
+    die = facts["die"]
+    core = facts["core"]
+    insts = facts["insts"]
+
+    def result(name, figure, passed):
+        verdict = "REPORT" if passed is None else ("PASS" if passed else "FAIL")
+        results.append((name, figure, verdict))
+
+    macros = {name: inst for name, inst in insts.items() if inst["type"] == "BLOCK"}
+    cells = {name: inst for name, inst in insts.items() if inst["type"] != "BLOCK"}
+    logic = {name: inst for name, inst in cells.items() if not inst["type"].startswith(PHYSICAL_TYPES)}
+    unplaced = [name for name, inst in insts.items() if inst["status"] in ("NONE", "UNPLACED")]
+    result("placement", f"{len(unplaced)} of {len(insts)} instances unplaced", not unplaced)
+
+    # UTILIZATION
+    halo = float(setting(facts, "macro_halo")[0])
+    cell_area = sum((inst["box"][2] - inst["box"][0]) * (inst["box"][3] - inst["box"][1])
+                    for inst in cells.values() if not inst["type"].startswith("CORE_SPACER"))
+    blocked = []
+    for inst in macros.values():
+        box = inst["box"]
+        clipped = (max(core[0], box[0] - halo), max(core[1], box[1] - halo),
+                   min(core[2], box[2] + halo), min(core[3], box[3] + halo))
+        if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
+            blocked.append(clipped)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - union_area(blocked)
+    utilization = 100 * cell_area / free_area
+    figure = (f"{utilization:.1f}% ({cell_area:.0f} um2 of cells and taps over {free_area:.0f} um2, "
+              f"core less {len(macros)} macros with {halo:g} um halos)")
+    if target["utilization"] is None:
+        result("utilization", figure, None)
+    else:
+        result("utilization", f"{figure}, target {target['utilization']:g}% +/- {UTILIZATION_TOLERANCE:g}",
+               abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE)
+        planned = 100 * float(setting(facts, "target_utilization")[0])
+        result("utilization setting", f"target_utilization {planned:g}%", abs(planned - target["utilization"]) < 1e-6)
+
+    # SIZE AND VT
+    count = len(logic)
+    deviation = count / target["cells"] - 1
+    result("cells", f"{count} placed against {target['cells']} planned ({100 * deviation:+.1f}%, limit "
+           f"+/-{100 * CELL_TOLERANCE:.0f}%)", abs(deviation) <= CELL_TOLERANCE)
+    slvt = sum(1 for inst in logic.values() if inst["master"].endswith("_SL"))
+    share = slvt / count if count else 1.0
+    result("slvt share", f"{slvt} of {count} cells ({100 * share:.1f}%, limit {100 * SLVT_SHARE_MAX:.0f}%)",
+           count > 0 and share <= SLVT_SHARE_MAX)
+
+    # SCAN CHAINS
+    counts = {}
+    for chain in chains:
+        counts[chain["clock"]] = counts.get(chain["clock"], 0) + 1
+    figure = ", ".join(f"{counts.get(clock, 0)} {clock} (target {number})" for clock, number in target["chains"].items())
+    extra = sorted(set(counts) - set(target["chains"]))
+    result("scan chains", figure + (f", also {', '.join(extra)}" if extra else ""),
+           counts == target["chains"])
+    synchronizers = [flop for chain in chains for flop in chain["flops"] if SYNCHRONIZER.search(flop)]
+    result("scan synchronizers", f"{len(synchronizers)} synchronizer flops in chains"
+           + (f" ({', '.join(synchronizers[:3])})" if synchronizers else ""), not synchronizers)
+    scan_flops = {name for name, inst in logic.items() if inst["master"].startswith("SDF")}
+    plain_flops = {name for name, inst in logic.items() if re.match(r"(DFF|DHL|DLL)", inst["master"])}
+    listed = [flop for chain in chains for flop in chain["flops"]]
+    unknown = [flop for flop in listed if flop not in scan_flops]
+    missing = scan_flops - set(listed)
+    repeated = len(listed) - len(set(listed))
+    unscanned = sorted(flop for flop in plain_flops if not SYNCHRONIZER.search(flop))
+    result("scan coverage", f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed, "
+           f"{len(unknown)} listed but not placed, {len(missing)} placed but not listed, {repeated} listed twice, "
+           f"{len(plain_flops) - len(unscanned)} synchronizer flops and {len(unscanned)} other flops without scan"
+           + (f" ({', '.join(unscanned[:3])})" if unscanned else ""),
+           not unknown and not missing and not repeated and not unscanned)
+
+    # LAYERS
+    top = layer_number(target["top_layer"])
+    for name in ("signal_layers", "clock_layers"):
+        value = setting(facts, name)[0]
+        match = re.fullmatch(r"M(\d+)-M(\d+)", value)
+        result(f"{name} setting", f"{value} (target M1-{target['top_layer']})",
+               bool(match) and int(match.group(1)) >= 1 and int(match.group(2)) <= top)
+    signal_pins = [pin for pin in facts["pins"] if pin["type"] not in ("POWER", "GROUND")]
+    unplaced_pins = [pin["name"] for pin in signal_pins if pin["box"] is None]
+    pin_layers = sorted({pin["layer"] for pin in signal_pins if pin["box"] is not None}, key=layer_number)
+    result("pin layers", f"{', '.join(pin_layers)}, {len(unplaced_pins)} pins unplaced",
+           not unplaced_pins and all(layer_number(layer) <= top for layer in pin_layers))
+    supply_layers = sorted({layer for _, layer, _ in facts["swires"]}, key=layer_number)
+    result("supply layers", f"{', '.join(supply_layers) or 'none'} (limit {target['supply_top_layer']})",
+           bool(supply_layers) and all(layer_number(layer) <= layer_number(target["supply_top_layer"])
+                                       for layer in supply_layers))
+
+    # PIN SIDES
+    if level == "attn_head":
+        sides = {}
+        for pin in signal_pins:
+            if pin["box"] is not None:
+                side = side_of(pin["box"], die)
+                sides[side] = sides.get(side, 0) + 1
+        result("pin sides", f"{len(signal_pins)} signal pins: "
+               + ", ".join(f"{side} {number}" for side, number in sorted(sides.items())) + " (target south, the spine)",
+               set(sides) == {"south"} and not unplaced_pins)
+    else:
+        grouped = set()
+        for patterns, wanted in target["pin_sides"]:
+            members = [pin for pin in signal_pins if any(fnmatch(pin["name"], pattern) for pattern in patterns)]
+            grouped.update(pin["name"] for pin in members)
+            sides = {}
+            for pin in members:
+                side = "unplaced" if pin["box"] is None else side_of(pin["box"], die)
+                sides[side] = sides.get(side, 0) + 1
+            result(f"pin side {' '.join(patterns)}",
+                   f"{len(members)} pins: " + ", ".join(f"{side} {number}" for side, number in sorted(sides.items()))
+                   + f" (target {wanted})", bool(members) and set(sides) == {wanted})
+        strays = sorted({pin["name"] for pin in signal_pins} - grouped)
+        result("pin side others", f"{len(strays)} ports in no interface" + (f" ({', '.join(strays[:4])})" if strays else ""),
+               not strays)
+
+    if level != "attn_engine":
+        return
+
+    # PARTITIONS
+    plan = setting(facts, "partition_plan")
+    if len(plan) % 4:
+        raise CheckError("partition_plan is not a list of instance, orientation, column and row")
+    planned = {plan[index]: plan[index + 1] for index in range(0, len(plan), 4)}
+    for name, wanted in target["orientations"].items():
+        inst = insts.get(name)
+        placed = inst["orient"] if inst else "missing"
+        result(f"orientation {name}", f"{placed} placed, {planned.get(name, 'missing')} in the settings (target {wanted})",
+               placed == wanted and planned.get(name) == wanted)
+
+    partitions = {name: insts[name] for name in target["orientations"] if name in insts}
+    middle = (die[1] + die[3]) / 2
+    for name, inst in sorted(partitions.items()):
+        box = inst["box"]
+        facing = "south" if (box[1] + box[3]) / 2 > middle else "north"
+        sides = {}
+        for _, pin_box in facts["iterms"].get(name, []):
+            side = side_of(pin_box, box)
+            sides[side] = sides.get(side, 0) + 1
+        result(f"spine edge {name}", ", ".join(f"{side} {number}" for side, number in sorted(sides.items()))
+               + f" signal pins (target {facing})", set(sides) == {facing})
+
+    names = sorted(partitions)
+    gaps = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a = partitions[first]["box"]
+            b = partitions[second]["box"]
+            if min(a[3], b[3]) - max(a[1], b[1]) > SNAP:
+                gaps.append((f"{first}-{second}", max(a[0], b[0]) - min(a[2], b[2])))
+    result("channels", ", ".join(f"{pair} {gap:.2f} um" for pair, gap in gaps)
+           + f" (limit {target['channel_max']:g} um)",
+           len(gaps) == 2 and all(0 <= gap <= target["channel_max"] + SNAP for _, gap in gaps))
+
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = width / height
+    result("die aspect", f"{width:.2f} x {height:.2f} um, {aspect:.3f} (target {target['aspect']:g} +/- "
+           f"{100 * ASPECT_TOLERANCE:.0f}%)", abs(aspect / target["aspect"] - 1) <= ASPECT_TOLERANCE)
+
+    # KEEP-OUT
+    keepout = target["keepout"]
+    values = {name: float(setting(facts, f"keepout_{name}")[0]) for name in ("size", "center_x", "center_y")}
+    result("keep-out setting", f"{values['size']:g} um at {100 * values['center_x']:g}% x {100 * values['center_y']:g}% "
+           f"(target {keepout['size']:g} um at {100 * keepout['center_x']:g}% x {100 * keepout['center_y']:g}%)",
+           all(abs(values[name] - keepout[name]) < 1e-9 for name in values))
+    center_x = die[0] + keepout["center_x"] * width
+    center_y = die[1] + keepout["center_y"] * height
+    half = keepout["size"] / 2
+    box = (center_x - half, center_y - half, center_x + half, center_y + half)
+    figure = f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})"
+    covering = [blockage for kind, blockage in facts["blockages"] if kind == "hard" and contains(blockage, box)]
+    result("keep-out blockage", f"{len(covering)} hard placement blockages cover {figure}", bool(covering))
+    layers = [layer for layer in keepout["layers"]
+              if not any(name == layer and contains(obstruction, box) for name, obstruction in facts["obstructions"])]
+    present = [layer for layer in keepout["layers"] if layer not in layers]
+    result("keep-out routing", f"obstructions cover it on {', '.join(present) or 'no layer'}"
+           + (f", missing on {', '.join(layers)}" if layers else ""), not layers)
+    inside = sorted(name for name, inst in insts.items() if overlaps(inst["box"], box))
+    rows = sum(1 for row in facts["rows"] if overlaps(row, box))
+    rails = sum(1 for _, layer, wire in facts["swires"] if layer in keepout["layers"] and overlaps(wire, box))
+    result("keep-out contents", f"{len(inside)} instances, {rows} rows and {rails} supply wires on "
+           f"{keepout['layers'][0]}-{keepout['layers'][-1]} overlap it"
+           + (f" ({', '.join(inside[:3])})" if inside else ""), not inside and not rows and not rails)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, scan and size targets of a placed level.")
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("--db", help="database (default global_place.odb of attn_head, placed.odb of attn_engine)")
+    parser.add_argument("--settings", help="flow settings (default flow/LEVEL.tcl)")
+    parser.add_argument("--chains", help="chain file (default build/LEVEL/scan_chains.txt)")
+    parser.add_argument("--facts", help="facts already dumped, instead of reading the database")
+    arguments = parser.parse_args()
+    level = arguments.level
+
+    if arguments.facts:
+        facts_path = Path(arguments.facts)
+        source = f"facts {facts_path}"
+    else:
+        database = Path(arguments.db or f"build/{level}/{TARGETS[level]['database']}")
+        facts_path = Path(f"build/checks/floorplan_{level}.facts")
+        facts_path.parent.mkdir(parents=True, exist_ok=True)
+        dump_facts(database, Path(arguments.settings or f"flow/{level}.tcl"), facts_path)
+        source = f"{database}"
+    facts = read_facts(facts_path)
+    if facts["level"] != level:
+        raise CheckError(f"{source} holds {facts['level']}, not {level}")
+    chains = read_chains(Path(arguments.chains or f"build/{level}/scan_chains.txt"))
+
+    results = []
+    check_level(level, facts, chains, results)
+    print(f"floorplan {level}: {source}")
+    width = max(len(name) for name, _, _ in results)
+    for name, figure, verdict in results:
+        print(f"{name:{width}s}  {figure}  {verdict}")
+    failed = [name for name, _, verdict in results if verdict == "FAIL"]
+    print(f"FLOORPLAN {'FAIL' if failed else 'PASS'} {level}" + (f" ({len(failed)} checks failed)" if failed else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL {error}")
+        print("FLOORPLAN FAIL")
+        sys.exit(1)
