@@ -76,7 +76,8 @@
       "+test=malformed +seed=8",
       "+test=masked_low +seed=9",
       "+test=rises +seed=10",
-      "+test=extremes +seed=11"
+      "+test=extremes +seed=11",
+      "+test=reset_pass +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

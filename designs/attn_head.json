@@ -54,7 +54,8 @@
     ],
     "instance": "dut.u_head0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_pass +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

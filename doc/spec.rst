@@ -368,3 +368,96 @@ each partition, 4 on ``core_clk`` and 1 on ``fabric_clk`` in the top. They are
 ordered by placement and never cross a level or a clock domain. In shift every
 clock gate is open through its test enable (``scan_en``), and ``test_mode``
 bypasses both reset synchronizers.
+
+Size
+----
+
+The first synthesis at ``LANES`` = 16 gave 29,961 cells and 4,445 flops for
+``attn_head`` and 14,227 cells and 3,629 flops for the top's own logic, all
+LVT. With ``LANES`` = 8 the partition came to 19,179 cells. The plan's 26,000
+cells per partition lies 15% below the 16-lane count and 26% above the 8-lane
+one, so ``LANES`` stays at 16. The value array holds 42% of the partition
+(12,581 cells in the unit synthesis), most of it in the 16 products and the
+accumulate loops. Flops are above the plan's 3,700 per partition because of
+the alignment registers that let the V operand and the weight meet the drain
+and ring-free times, and the per-lane copies of the shift amount.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan (cells)
+     - Synthesis (cells)
+     - Flops
+     - Locked ceiling
+   * - ``attn_head``
+     - 26,000
+     - 29,961
+     - 4,445
+     - 52,000
+   * - ``attn_engine``, own
+     - 15,000
+     - 14,227
+     - 3,629
+     - 30,000
+
+Floorplan
+---------
+
+The partition is sized from its cell area. Utilization is the standard-cell
+area with taps, without fill, at global placement, over the core area less the
+macros and their halos. At 52% the 4,423 um2 of cells and taps need 8,505 um2,
+and the four ring macros with their 5 um halos block 4,555 um2, so the core is
+13,064 um2. The outline's aspect follows from the top: two partitions side by
+side with a 10 um channel, two rows of them and the spine must make a 1.2 to 1
+die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - ``attn_head`` die
+     - 143.64 x 94.50
+   * - ``attn_head`` core
+     - 141.48 x 92.34
+   * - ``attn_engine`` die
+     - 301.59 x 251.37 (1.200 to 1)
+   * - Spine
+     - full width x 58.05
+   * - Channel between partition columns
+     - 9.96
+   * - Keep-out
+     - 14 x 14 at (113.64, 131.25) to (127.64, 145.25)
+
+In the partition the four ring macros stand along the edge away from the
+spine in two mirrored pairs. The K pair faces the score array and the V pair
+the value array, with 16 um between the pin edges of each pair for the hold
+buffers that fakeram inputs need. Every signal pin is on M5 on the spine
+edge, because a mirrored copy can only meet the top's tracks on one vertical
+layer, and ``core_clk`` is at the inner corner. ``u_head0`` is placed R0 in the
+north-west, ``u_head1`` MY, ``u_head2`` MX and ``u_head3`` R180, so every pin
+edge faces the spine and every clock pin is near its center.
+
+In the spine the stream input and the query buffer are at the west end, the
+sequencer and the bias table west of the keep-out, the normalizer east of it,
+and the output buffer and output stage at the east end under ``u_head1``. The
+input stream enters on the west edge, the output stream leaves on the north
+edge over ``u_head1`` on M7, and the AHB, clock, reset and test pins are on the
+south edge. The keep-out is a placement blockage and a routing blockage on M1
+to M4, and its rows are cut, so no rail crosses it. Only M6 crosses it east to
+west in the top's own layers.
+
+Power grid
+----------
+
+- Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+- Top: the same in the spine, M7 straps over the whole die joined to the
+  partitions' M6 pins, and M8 and M9 straps that model the SoC grid, fed at
+  modelled bumps on M9.
+- The static IR-drop budget of 3% per rail is shared out as 0.8% inside a
+  partition and 2.2% in the top, because the drops of the two levels add.
+- The SRAMs are analysed at 2.0 mW (256x64), 3.0 mW (64x256) and 1.0 mW
+  (256x32).
+- LVT is the default, SLVT only on paths that need it (at most 25% of cells),
+  RVT where slack allows.

@@ -175,14 +175,21 @@ module attn_ring #(
   end
 
   // The part select steers every query multiplexer of the score array, so it
-  // is registered once for every two lanes. The keep attribute stops
-  // synthesis from merging the copies.
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_part_copy <= '0;
-    end else begin
-      read_part_copy <= {(LANES/2){access_part}};
+  // is registered once for every two lanes. Each copy is a register of its
+  // own with the keep attribute, so synthesis neither merges the copies nor
+  // swaps them between lanes.
+  for (genvar copy = 0; copy < LANES / 2; copy++) begin : g_part_copy
+    logic [PART_BITS-1:0] part_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        part_copy <= '0;
+      end else begin
+        part_copy <= access_part;
+      end
     end
+
+    assign read_part_copy[copy*PART_BITS +: PART_BITS] = part_copy;
   end
 
   // READ REGISTER

@@ -1095,6 +1095,8 @@ module attn_engine_tb;
   // it, so chunk 1 uses the new pair, and three BIAS rows change between chunk 0
   // and the last beat of chunk 1. OUT_SCALE changes again during chunk 1, which
   // leaves chunk 1's late rows on their own setting and gives chunk 2 the third.
+  // SCORE_SCALE changes again after the K and V beats of chunk 2, which wait for
+  // the passes of chunk 1, and before its last beat, so chunk 2 takes it.
   task automatic regs_around_chunks(attn_case work);
     /* verilator no_inline_task */
     logic [31:0] data;
@@ -1147,15 +1149,21 @@ module attn_engine_tb;
     for (int index = 2 * CHUNK_BEATS; index < 3 * CHUNK_BEATS; index++)
       u_source.beats.push_back(work.inputs[index]);
     core_quiet();
-    u_source.stop_at = 64'h7fff_ffff_ffff_ffff;
+    u_source.stop_at = 3 * CHUNK_BEATS - 1;
 
     wait_moved(2 * CHUNK_BEATS, CHUNK_TIMEOUT_CYCLES, "chunk 1");
     core_wait(3200);
     expect_write(REG_OUT_SCALE, 32'h0000_00c8, "OUT_SCALE during chunk 1");
     reference.out_scale = 16'h00c8;
+
+    wait_moved(3 * CHUNK_BEATS - 1, CHUNK_TIMEOUT_CYCLES, "chunk 2 up to its last beat");
+    expect_write(REG_SCORE_SCALE, 32'h0000_0c00, "SCORE_SCALE before the first pass of chunk 2");
+    reference.score_scale = 16'h0c00;
     for (int index = 2 * CHUNK_BEATS; index < 3 * CHUNK_BEATS; index++)
       reference.feed(work.inputs[index]);
     expect_beats(reference.output_beats);
+    core_quiet();
+    u_source.stop_at = 64'h7fff_ffff_ffff_ffff;
 
     wait_outputs(4 * CHUNK_TIMEOUT_CYCLES, "scale changes");
     expect_read(REG_CHUNK_COUNT, 32'd3, "CHUNK_COUNT after three chunks");
@@ -1384,6 +1392,55 @@ module attn_engine_tb;
     expect_read(REG_CHUNK_COUNT, reference.chunk_count, "CHUNK_COUNT after both resets");
   endtask
 
+  // CORE RESET ACROSS A PASS END
+  // Both streams run at the full rate, so the passes of the first chunk after a
+  // reset keep a fixed distance from its last input beat. The reset falls early
+  // in a cycle, so a pulse of the minimum length spans only 18 core edges.
+  localparam int SWEEP_FIRST = 506;           // last slots of pass 1
+  localparam int SWEEP_OFFSETS = 170;         // through the drain of its four rows
+  localparam real SWEEP_PHASE = 0.15;
+
+  task automatic test_reset_pass();
+    /* verilator no_inline_task */
+    attn_case quiet [2];
+    int drops;
+    int offset;
+    longint tlast_count;
+    load_case("short", quiet[0]);
+    load_case("short2", quiet[1]);
+    power_on();
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+    resume_stream(quiet[0], 2, drops);
+    tlast_count = CHUNK_BEATS;
+
+    for (int round = 0; round < SWEEP_OFFSETS; round++) begin
+      offset = SWEEP_FIRST + round;
+      do
+        core_quiet();
+      while (u_source.transfers < tlast_count);
+
+      // The rows of pass 0 show the fresh start before the next reset.
+      repeat (offset) @(posedge core_clk);
+      if (u_sink.checked < HEADS)
+        report_error($sformatf("round %0d: %0d output beats after the reset, expected the %0d rows of pass 0",
+                               round, u_sink.checked, HEADS));
+      #(SWEEP_PHASE * core_period_ns);
+      fork
+        core_reset(RESET_MIN_NS);
+        begin
+          core_wait(5);
+          cut_streams();
+        end
+      join
+      tlast_count = u_source.transfers + remainder.size() + CHUNK_BEATS;
+      resume_stream(quiet[round % 2], 2, drops);
+    end
+    wait_outputs(3 * CHUNK_TIMEOUT_CYCLES, "after the last round");
+    expect_read(REG_DROP_COUNT, reference.drop_count, "DROP_COUNT after the last round");
+    expect_read(REG_CHUNK_COUNT, reference.chunk_count, "CHUNK_COUNT after the last round");
+  endtask
+
   task automatic test_malformed();
     /* verilator no_inline_task */
     attn_case bad;
@@ -1489,6 +1546,7 @@ module attn_engine_tb;
       "reset_stream": test_reset_stream();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
+      "reset_pass":   test_reset_pass();
       "malformed":    test_malformed();
       "masked_low":   test_case("masked_low");
       "rises":        test_case("rises");
