@@ -9,8 +9,9 @@ set corner [lindex $corners 0]
 # write_timing_model would count the driving cell of the clock port into
 # every arc, so the SDC is read with its port driver left out.
 set ::port_driver ""
-open_checkpoint [file join $build_dir placed.odb] $sdc_file
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_checkpoint [file join $build_dir final.odb] $sdc_file
+read_spef [file join $build_dir final.spef]
 
 # VIEWS
 # The model includes source latency, which belongs to the top.

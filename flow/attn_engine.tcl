@@ -77,6 +77,12 @@ set macro_connections {
   attn_head       M6 M7 0.078
 }                                       ;# master lower upper cut_pitch
 
+# CLOCK TREE AND REPAIR
+set cts_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10                     ;# ps
+set hold_buffer_percent 40              ;# of the instances, for hold repair
+set hold_margin 10                      ;# ps
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

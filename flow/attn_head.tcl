@@ -54,6 +54,14 @@ set macro_connections {
   fakeram_256x64 M4 M5 {}
 }                                       ;# master lower upper cut_pitch
 
+# CLOCK TREE AND REPAIR
+set cts_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10                     ;# ps
+set hold_buffer_percent 40              ;# of the instances, for hold repair
+# Hold inside the partition reads a few ps worse in flat timing than on
+# its own, so its hold is repaired with a wider margin than the top's.
+set hold_margin 20                      ;# ps
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -24,6 +24,16 @@ source [file join $flow_dir $design.tcl]
 # their own steps only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DHL* DLL* DFFL* DFFASR*}
 
+# ROUTING AND FILL
+# The platform's own reduction of every routing layer's capacity. A gap
+# takes fill of the threshold flavour of the cells beside it, so all three
+# flavours are given.
+set layer_adjustment 0.25
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
 # CORNERS
 # The SRAMs have a typical view only, read into both corners. The SDC derates
 # them by 10%.

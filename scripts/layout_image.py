@@ -13,6 +13,7 @@ PARTITION_FILL = (55, 70, 60)
 PARTITION_EDGE = (150, 200, 160)
 BLOCKAGE_EDGE = (230, 60, 60)
 PIN = (250, 220, 90)
+CLOCK_WIRE = (245, 245, 245)
 OTHER_CELLS = (120, 120, 120)
 UNIT_COLORS = [
     (230, 120, 60),
@@ -126,10 +127,24 @@ def main():
             canvas.fill(*box(inst.getBBox()), MACRO_FILL if sram else PARTITION_FILL)
             canvas.outline(*box(inst.getBBox()), MACRO_EDGE if sram else PARTITION_EDGE)
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
+        if inst.getMaster().isBlock() or not inst.isPlaced() or inst.getMaster().getType() == "CORE_SPACER":
             continue
         color = colors.get(units.get(inst.getName()), OTHER_CELLS)
         canvas.fill(*box(inst.getBBox()), color)
+
+    # CLOCK ROUTES
+    # Drawn once the design is routed, over the cells.
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK" or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                if not segment.shape.isVia():
+                    canvas.fill(*box(segment.shape.getBox()), CLOCK_WIRE)
 
     # KEEP-OUTS AND PINS
     canvas.outline(0, 0, width - 1, height - 1, DIE_EDGE)

@@ -1,0 +1,218 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+open_checkpoint [file join $build_dir placed.odb] $sdc_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# The tree builder puts SRAMs and partitions on a macro tree of its own. The
+# SRAMs were then clocked well off the registers that they talk to, and a
+# partition's insertion delay pulled every gated branch of the top up to it,
+# which left the top's registers 100 ps behind the partitions' own. So the
+# macro clock pins are taken off the net for the build and tapped from the
+# finished tree afterwards. Each entry: pin, net, insertion delay in ps.
+proc partition_insertion {partition} {
+  set handle [open [file join build $partition ${partition}_ss.lib]]
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle]]
+  close $handle
+  if {[llength $paths] != 4} {
+    error "expected a min and a max clock tree path in the SS view of $partition"
+  }
+  return [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match fakeram* [$master getName]]} {
+    set iterm [$inst findITerm clk]
+    set insertion 0.0
+  } elseif {[$master getName] in $partitions} {
+    set iterm [$inst findITerm core_clk]
+    set insertion [partition_insertion [$master getName]]
+  } else {
+    continue
+  }
+  lappend macro_clocks $iterm [[$iterm getNet] getName] $insertion
+  $iterm disconnect
+}
+puts "[expr {[llength $macro_clocks] / 3}] macro clock pins taken off the tree"
+
+# CLOCK TREE
+# BUFx12 throughout, with clock wires estimated on M5.
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -sink_clustering_enable -repair_clock_nets
+
+# CONSTRAINTS WITH THE TREE
+# Port delays now count from the mean arrival at the registers, so the SDC
+# is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# MACRO TAPS
+# Each macro gets a buffer of its own beside its clock pin. The buffer is fed
+# from the buffered net of the same tree whose arrival at SS best gives the
+# pin the registers' mean latency less the macro's insertion delay. A tap is
+# scored by its arrival error and, at 0.2 ps/um, by its distance, since the
+# wire adds delay. A second pass corrects the first by the error measured at
+# the pin.
+proc tree_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc best_tap {nets x y target} {
+  global dbu
+  set best ""
+  set best_score 1e30
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    set score [expr {abs([pin_arrival $driver] - $target) + 0.2 * $distance}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# Mean register latency of each clock at SS, macros left out.
+set macro_masters [concat $partitions [lmap {iterm net insertion} $macro_clocks {[[$iterm getInst] getMaster] getName}]]
+set register_latency {}
+foreach clock [all_clocks] {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[$pin instance] cell] name] ni $macro_masters} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    dict set register_latency [get_full_name $clock] [expr {$total / $count}]
+  }
+}
+puts "mean register latency at SS: $register_latency ps"
+
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set buffer_offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+set core [$block getCoreArea]
+set taps {}
+set index 0
+foreach {iterm net_name insertion} $macro_clocks {
+  set nets [tree_nets [$block findNet $net_name]]
+  foreach net $nets {
+    if {[$net getFirstOutput] ne "NULL"} {
+      set driver [$net getFirstOutput]
+      break
+    }
+  }
+  set clock [get_full_name [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clocks]]
+  set target [expr {[dict get $register_latency $clock] - $insertion}]
+
+  # The buffer stands just outside the halo of the macro edge that holds the pin.
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set macro [[$iterm getInst] getBBox]
+  set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$macro xMin] - $buffer_offset - [$buffer_master getWidth]}] }
+    1 { set x [expr {[$macro xMax] + $buffer_offset}] }
+    2 { set y [expr {[$macro yMin] - $buffer_offset - [$buffer_master getHeight]}] }
+    3 { set y [expr {[$macro yMax] + $buffer_offset}] }
+  }
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$buffer_master getHeight]))}]
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [best_tap $nets $x $y $target]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend taps $iterm $buffer $nets $target
+  incr index
+}
+if {[llength $taps] > 0} {
+  estimate_parasitics -placement
+  foreach {iterm buffer nets target} $taps {
+    set input [$buffer findITerm A]
+    set stage [expr {[pin_arrival $iterm] - [pin_arrival [[$input getNet] getFirstOutput]]}]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    $input connect [best_tap $nets $x $y [expr {$target - $stage}]]
+  }
+  estimate_parasitics -placement
+  foreach {iterm buffer nets target} $taps {
+    puts [format "%s/%s on %s from %s: %.1f ps at SS, target %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$buffer getName] [[[$buffer findITerm A] getNet] getName] [pin_arrival $iterm] $target]
+  }
+}
+detailed_placement
+
+proc report_slack {label} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+report_slack "after the tree"
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+
+# TIMING REPAIR
+# The scan enable is freed so that the shift paths into SI get hold repair
+# too. It has no input delay, so it starts no path of its own.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+
+# REPORTS
+report_slack "after repair"
+report_design_area
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+set report [file join $report_dir cts_setup_ss.rpt]
+report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format summary > $report
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} >> $report
+report_checks -path_delay min -scenes ff -group_path_count 30 -sort_by_slack -format summary > [file join $report_dir cts_hold_ff.rpt]
+
+write_db [file join $build_dir cts.odb]

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+set ::clock_tree_built 1
+open_checkpoint [file join $build_dir cts.odb] $sdc_file
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow that it can't
+# resolve, so a written database always has none.
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set congestion_report [file join $report_dir congestion.rpt]
+global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose
+
+proc report_slack {label} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# TIMING REPAIR
+# Repair on route estimates, then route the nets that it touched again.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt]
+set_case_analysis 0 [get_ports scan_en]
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_slack "after repair"
+report_design_area
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+set report [file join $report_dir global_route_setup_ss.rpt]
+report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format summary > $report
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} >> $report
+report_checks -path_delay min -scenes ff -group_path_count 30 -sort_by_slack -format summary > [file join $report_dir global_route_hold_ff.rpt]
+
+write_db [file join $build_dir global_route.odb]
