@@ -84,7 +84,9 @@ none, and the test or run that covers it. Bench runs are those of
        edge during a synchronous reset, so ``m_axis_tvalid`` keeps a stale 1.
      - Every clock gate's enable includes the reset.
      - Four-state reset simulation with a reset during a sink stall
-       (``scripts/xprop_reset``); equivalence.
+       (``scripts/xprop_reset.py``); bench run ``reset_pass`` (a core reset
+       in each cycle from the last slots of a pass through its drain);
+       equivalence.
    * - DR-9
      - S
      - 52% utilization on the plan's base is 59% on the tools' base, so the

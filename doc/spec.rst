@@ -461,3 +461,11 @@ Power grid
   (256x32).
 - LVT is the default, SLVT only on paths that need it (at most 25% of cells),
   RVT where slack allows.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit d233155, with ``LANES`` = 16 and a die of
+301.59 x 251.37 um (75,812 um2) from the utilization rule and the spine.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.

@@ -35,3 +35,12 @@ Runs that decided something have a record of their own beside this table.
      - not routed
      - not run
      - 60,500 with the partitions
+   * - ``route1``
+     - attn_head
+     - routed, GDS, sign-off
+     - +38.8 (sign-off, SS, extracted)
+     - 0
+     - +13.9 (sign-off, FF, extracted)
+     - 0
+     - 0 router, 0 deck (12,573 stock markers)
+     - 5,035 (37,428 placed cells)

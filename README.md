@@ -8,7 +8,7 @@ the 128 most recent keys of its head. It is built in ASAP7 at 933 MHz
 hardened partition, `attn_head`. The input and output are 256-bit AXI4-Stream
 ports and the registers sit on 32-bit AHB-Lite.
 
-![attn_engine after placement](runs/place1_attn_engine.png)
+![attn_head routed, with its clock tree in white](runs/route1_attn_head.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the findings of the design
@@ -17,11 +17,45 @@ review and the tests that cover them are in
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures of `attn_head` come from the sign-off run `route1` on commit
+d233155 (`runs/route1.rst`), and those of `attn_engine` from its placement
+`place1` (`runs/place1.rst`), which used an early abstract of the partition.
+
+| Target | Limit | `attn_head` | `attn_engine` |
+|---|---|---|---|
+| Clock, core_clk | 1071.8 ps | setup +38.8 ps at SS, hold +13.9 ps at FF, extracted | setup +38.4 ps at SS after placement, ideal clock (estimate) |
+| Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
+| Cells (plan) | 26,000 and 15,000 | 30,019 synthesized, 37,428 placed | 14,227 synthesized, 16,046 placed |
+| Cells (locked ceiling, 1.5x) | 52,000 and 30,000 | passes `size` | not judged yet |
+| Utilization at global placement | 52% | 52.7% | 27.1% of the spine |
+| SLVT share | 25% of cells | 0% | 1 cell |
+| Static IR drop | 0.8% and 2.2% | 0.60% | not run |
+| Power on the workload | none | 31.0 mW (18.6 mW in the SRAMs, at their stated figures) | not run |
+| Line and branch coverage | 90% | 99.0% and 97.8% | 99.8% and 99.4% |
+| Mutants caught | 85% and 70% | 90% and 90% | 97% and 75% |
+| DRC, LVS | no marker beyond stock | pass, pass | not run |
+
+SRAM timing rests on typical-only views with a 10% derate, so every timing
+figure through an SRAM is an estimate.
 
 ## Status
 
-STATUS_TEXT
+The specification, reference model, RTL, testbench, constraints and the
+flow to GDS exist for both levels, and CI is green. The RTL is frozen from
+commit d233155: a change now needs a reason from a report, a review or a
+failing test. The die is 301.59 x 251.37 um (75,812 um2), as the utilization
+rule and the spine give.
+
+Nothing is signed off yet:
+
+- `attn_head` passes every sign-off check but `rtl`, where 16 bits of one
+  lane's product register read as differing from the RTL
+  (`signoff/pending`).
+- `attn_engine` is being routed on the routed partition's views, and its
+  sign-off has not run.
+- The project's scan shift simulation passes on the routed partition. Flat
+  timing across the levels has not run, since the top is not routed.
+- The ECO revision has not been started.
 
 ## Building
 
