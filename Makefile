@@ -165,7 +165,7 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head && $(PYTHON) sc
 check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.odb && \
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(ENGINE)/final.odb --partition attn_head=$(HEAD)/final.odb
 check_xprop_reset = $(PYTHON) scripts/xprop_reset.py
-check_flat_timing = for mode in func shift; do MODE=$$mode $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$$mode.log || exit 1; done
+check_flat_timing = for mode in func shift; do for corner in ss ff; do MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$${mode}_$$corner.log || exit 1; done; done
 script_floorplan = scripts/check_floorplan.py
 script_scan_shift = scripts/scan_shift.py
 script_xprop_reset = scripts/xprop_reset.py
