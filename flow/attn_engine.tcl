@@ -71,6 +71,8 @@ set grid_connections {
   M8 M9 0.114
 }                                       ;# lower upper cut_pitch
 set supply_pin_layers M9
+set pin_clear_layers M7                 ;# signal pins kept clear of straps
+set strap_clearance 0.6                  ;# beyond a strap's spacing, um
 set macro_connections {
   fakeram7_64x256 M4 M5 {}
   fakeram7_256x32 M4 M5 {}
@@ -86,3 +88,11 @@ set hold_margin 10                      ;# ps
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+# The global router halves M7 above the partitions' M6 obstruction, because
+# M7 is a transition layer there, and after straps and the layer adjustment
+# it leaves about 1,000 gcell edges of overflow where the output stream rises
+# over u_head1, although the tracks themselves are free. The level goes on
+# to detailed routing with that overflow, and the detailed router must end
+# with no violation.
+set congestion_iterations 30
+set allow_congestion 1

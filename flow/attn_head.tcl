@@ -50,6 +50,8 @@ set grid_connections {
   M5 M6 {}
 }                                       ;# lower upper cut_pitch
 set supply_pin_layers M6
+set pin_clear_layers {}                 ;# signal pins kept clear of straps
+set strap_clearance 0.6                  ;# beyond a strap's spacing, um
 set macro_connections {
   fakeram_256x64 M4 M5 {}
 }                                       ;# master lower upper cut_pitch
@@ -65,3 +67,5 @@ set hold_margin 20                      ;# ps
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set congestion_iterations 100
+set allow_congestion 0

@@ -87,8 +87,15 @@ proc best_tap {nets x y target} {
   set best ""
   set best_score 1e30
   foreach net $nets {
+    # The root net is driven by the clock port, so a load stands in for its
+    # driver there.
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL"} {
+      set driver [lindex [lmap load [$net getITerms] {
+        expr {[string match clkbuf_macro_* [[$load getInst] getName]] ? [continue] : $load}
+      }] 0]
+    }
+    if {$driver eq "" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
       continue
     }
     set box [[$driver getInst] getBBox]
@@ -166,7 +173,11 @@ if {[llength $taps] > 0} {
   estimate_parasitics -placement
   foreach {iterm buffer nets target} $taps {
     set input [$buffer findITerm A]
-    set stage [expr {[pin_arrival $iterm] - [pin_arrival [[$input getNet] getFirstOutput]]}]
+    set tap_driver [[$input getNet] getFirstOutput]
+    if {$tap_driver eq "NULL"} {
+      set tap_driver $input
+    }
+    set stage [expr {[pin_arrival $iterm] - [pin_arrival $tap_driver]}]
     lassign [$buffer getLocation] x y
     $input disconnect
     $input connect [best_tap $nets $x $y [expr {$target - $stage}]]

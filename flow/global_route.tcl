@@ -7,10 +7,14 @@ open_checkpoint [file join $build_dir cts.odb] $sdc_file
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that it can't
-# resolve, so a written database always has none.
+# resolve, so a written database has none unless the level allows it.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set congestion_report [file join $report_dir congestion.rpt]
-global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose
+set congestion_options {}
+if {$allow_congestion} {
+  set congestion_options -allow_congestion
+}
+global_route -congestion_report_file $congestion_report -congestion_iterations $congestion_iterations -verbose {*}$congestion_options
 
 proc report_slack {label} {
   global corners
@@ -32,7 +36,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt]
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 global_connect
