@@ -48,9 +48,9 @@ rule and the spine give.
 
 Nothing is signed off yet:
 
-- `attn_head` passes every sign-off check but `rtl`, where 16 bits of one
-  lane's product register read as differing from the RTL
-  (`signoff/pending`).
+- `attn_head` passes 27 sign-off checks, and `rtl`, where 16 bits of one
+  lane's product register read as differing from the RTL, stands on
+  `signoff/pending`, so its verdict is SIGNOFF OPEN.
 - `attn_engine` is being routed on the routed partition's views, and its
   sign-off has not run.
 - The project's scan shift simulation passes on the routed partition. Flat
