@@ -44,3 +44,12 @@ Runs that decided something have a record of their own beside this table.
      - 0
      - 0 router, 0 deck (12,573 stock markers)
      - 5,035 (37,428 placed cells)
+   * - ``route1``
+     - attn_engine
+     - global route (overflow), detailed route not finished
+     - -255.9 after repair (-124.5 before)
+     - -578.9
+     - -9.0
+     - 1,090
+     - not run
+     - not reported

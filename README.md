@@ -51,8 +51,10 @@ Nothing is signed off yet:
 - `attn_head` passes 27 sign-off checks, and `rtl`, where 16 bits of one
   lane's product register read as differing from the RTL, stands on
   `signoff/pending`, so its verdict is SIGNOFF OPEN.
-- `attn_engine` is being routed on the routed partition's views, and its
-  sign-off has not run.
+- `attn_engine` was placed and clock-tree built on the routed partition's
+  views, but its global route overflows over `u_head1`, where the north
+  output pins can be reached only on M7 (`runs/route1_engine.rst`). It has no
+  routed database or GDS yet, and its sign-off has not run.
 - The project's scan shift simulation passes on the routed partition. Flat
   timing across the levels has not run, since the top is not routed.
 - The ECO revision has not been started.
