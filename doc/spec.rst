@@ -8,7 +8,7 @@ head: the 112 frames before the chunk and the 16 frames of the chunk itself, in
 both directions within the chunk. The engine is built in ASAP7 at 933 MHz
 (1071.8 ps) as a top level, ``attn_engine``, that holds four copies of one
 hardened partition, ``attn_head``, one per head. The ports, registers and the
-outcome of requests that meet are in the interface note (``doc/interface.rst``).
+outcome of requests that meet are in the note Mascoutah-ATTN interface.
 
 Function
 --------
