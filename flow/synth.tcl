@@ -98,6 +98,12 @@ foreach module $blackboxes {
 # duplicates some on purpose to split their fan-out (each partition's reset,
 # the load bus drivers, the shift amount).
 yosys proc
+# Register arrays are mapped to flops here, one word per element and without
+# widening, so that each flop keeps its element's name. Left to synth, the
+# memory passes joined the score array's sixteen products into two 128-bit
+# words named after the first two, and lane 8's product then carried lane 1's
+# name.
+memory -nowiden -nordff
 simplemap t:\$dff
 setattr -set keep 1 t:\$_DFF_*
 
