@@ -35,15 +35,28 @@ set keepout_halo 1.0                    ;# rows cut beyond the keep-out, um
 # else is on M7 and reaches the spine over the partitions: the output stream
 # from the north edge over u_head1, and the bus, clocks, resets and test
 # ports from the south edge near the center, where the registers and
-# crossings sit. core_clk comes up the center channel.
+# crossings sit. core_clk comes up the center channel. The output pins stand
+# over the stretch of spine between the center channel and the output
+# buffer's halo (about 176 to 247 um), where rows run under them; over the
+# buffer itself no register can stand below its pin.
 set pin_groups {
   {s_axis_*}                             left   {$spine_y0 + 3} {$spine_y1 - 3}   {M4 M6}
-  {m_axis_*}                             top    {$east_x + 4} {$core_x1 - 4}      M7
+  {m_axis_*}                             top    {$east_x + 20} {$core_x1 - 52}    M7
   {ahb_*}                                bottom {0.20 * $die_width} {0.44 * $die_width} M7
   {fabric_clk core_rst_n}                bottom {0.45 * $die_width} {0.47 * $die_width} M7
   {core_clk}                             bottom {$east_x - $engine_channel / 2} {$east_x - $engine_channel / 2} M7
   {scan_en test_mode scan_in* scan_out*} bottom {0.56 * $die_width} {0.80 * $die_width} M7
 }                                       ;# ports edge start end layers
+
+# PORT REGISTERS
+# Over a partition the top has only M7, which is vertical, so a north output
+# net can't turn sideways there. Each north output's register is therefore
+# put straight below its pin in the top rows of the spine before global
+# placement, spread over the given number of rows, and held there until
+# legalization. Entry: port pattern, edge, rows.
+set port_register_plan {
+  {m_axis_t*} top 6
+}
 
 # TAPS
 set tap_distance 25

@@ -31,6 +31,10 @@ set pin_groups {
   {core_clk}                            bottom {$die_width - 1.5} {$die_width - 1.5} M5
 }                                       ;# ports edge start end layers
 
+# PORT REGISTERS
+# None are placed by hand: every pin faces the spine across rows.
+set port_register_plan {}
+
 # TAPS
 set tap_distance 25
 set row_min_width 2.0

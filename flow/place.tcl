@@ -9,6 +9,76 @@ if {$step eq "global"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
+  # PORT REGISTERS
+  # Each output of port_register_plan has its register, the flop that drives
+  # the port directly or through one inverter or buffer (or else the gate
+  # that drives it, such as a valid gated by reset), put straight below
+  # its pin in the rows nearest to the edge, the n-th register of the group
+  # in the (n mod rows)-th row. The registers stay FIRM through global
+  # placement and move only at legalization.
+  set placed_registers {}
+  foreach {pattern edge rows} $port_register_plan {
+    set ports {}
+    foreach term [$block getBTerms] {
+      if {[string match $pattern [$term getName]] && [$term getIoType] eq "OUTPUT"} {
+        set box [[lindex [$term getBPins] 0] getBBox]
+        lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $term]
+      }
+    }
+    if {[llength $ports] == 0} {
+      error "port register plan: $pattern matches no output"
+    }
+    set ports [lsort -integer -index 0 $ports]
+    set xs [lmap port $ports {lindex $port 0}]
+    set x_min [lindex $xs 0]
+    set x_max [lindex $xs end]
+    # The rows that span the group's stretch, nearest to the edge first.
+    set row_ys {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $x_min - 2 * $dbu && [$box xMax] >= $x_max + 2 * $dbu} {
+        lappend row_ys [list [$box yMin] [$row getOrient]]
+      }
+    }
+    set row_ys [lsort -unique -integer -index 0 $row_ys]
+    if {$edge eq "top"} {
+      set row_ys [lreverse $row_ys]
+    } elseif {$edge ne "bottom"} {
+      error "port register plan: edge $edge is not top or bottom"
+    }
+    if {[llength $row_ys] < $rows} {
+      error "port register plan: only [llength $row_ys] rows span $pattern"
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set index 0
+    foreach port $ports {
+      lassign $port x term
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "port register plan: [$term getName] has no driver"
+      }
+      set inst [$driver getInst]
+      if {![[$inst getMaster] isSequential]} {
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+          set register [[[lindex $inputs 0] getNet] getFirstOutput]
+          if {$register ne "NULL" && [[[$register getInst] getMaster] isSequential]} {
+            set inst [$register getInst]
+          }
+        }
+      }
+      lassign [lindex $row_ys [expr {$index % $rows}]] y orientation
+      set width [[$inst getMaster] getWidth]
+      set x [expr {(($x - $width / 2) / $site_width) * $site_width}]
+      $inst setOrient $orientation
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend placed_registers $inst
+      incr index
+    }
+    puts "port registers of $pattern: $index placed under their pins in $rows rows"
+  }
+
   # GLOBAL PLACEMENT
   # Buffers that the timing-driven passes try are not kept, because
   # repair_design follows and the utilization below is measured on the
@@ -69,6 +139,10 @@ if {$step eq "global"} {
   puts [format "utilization %.1f%% (project: cells and taps %.1f um2 over core %.1f um2 less blocked %.1f um2)" \
     [expr {100 * $cell_area / ($core_area - $blocked_area)}] $cell_area $core_area $blocked_area]
   puts [format "utilization %.1f%% (tool: cells and macros over core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+  foreach inst $placed_registers {
+    $inst setPlacementStatus PLACED
+  }
 
   # SCAN CHAINS
   source [file join $flow_dir scan_stitch.tcl]
