@@ -53,3 +53,12 @@ Runs that decided something have a record of their own beside this table.
      - 1,090
      - not run
      - not reported
+   * - ``route2``
+     - attn_head
+     - routed, GDS, sign-off PASS
+     - +42.3 (sign-off, SS, extracted)
+     - 0
+     - +7.9 (sign-off, FF, extracted)
+     - 0
+     - 0 router, 0 deck (13,029 stock markers)
+     - 5,030 (37,391 placed cells)
