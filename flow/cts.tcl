@@ -207,6 +207,55 @@ report_clock_skew -hold -scenes ff
 # The scan enable is freed so that the shift paths into SI get hold repair
 # too. It has no input delay, so it starts no path of its own.
 unset_case_analysis [get_ports scan_en]
+write_db [file join $build_dir cts_tree.odb]
+
+# Hold misses at FF before repair, counted by the kind of endpoint: scan
+# input, data input of a flop, pin of a macro or partition, or output port.
+set hold_report [file join $report_dir cts_hold_before_repair_ff.rpt]
+report_checks -path_delay min -scenes ff -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+  -format end > $hold_report
+set kinds {}
+set handle [open $hold_report]
+set misses 0
+foreach line [split [read $handle] \n] {
+  if {![string match "*(VIOLATED)" $line]} {
+    continue
+  }
+  incr misses
+  set fields [lrange $line 0 end-1]
+  if {[llength $fields] < 4 || ![string is double -strict [lindex $fields end]]} {
+    error "unparsed line in $hold_report: $line"
+  }
+  set endpoint [lindex $fields 0]
+  set slack [lindex $fields end]
+  if {[string match */SI $endpoint]} {
+    set kind scan_input
+  } elseif {[string match */D $endpoint]} {
+    set kind flop_data
+  } elseif {[string first / $endpoint] < 0} {
+    set kind output_port
+  } else {
+    set kind macro_or_other
+  }
+  dict incr kinds "$kind count"
+  if {![dict exists $kinds "$kind worst"] || $slack < [dict get $kinds "$kind worst"]} {
+    dict set kinds "$kind worst" $slack
+  }
+  dict set kinds "$kind total" [expr {[dict exists $kinds "$kind total"] ? [dict get $kinds "$kind total"] + $slack : $slack}]
+}
+close $handle
+puts "hold misses at FF before repair: $misses endpoints"
+foreach kind {scan_input flop_data macro_or_other output_port} {
+  if {[dict exists $kinds "$kind count"]} {
+    puts [format "  %-15s %5d, worst %6.1f ps, total %9.1f ps" $kind [dict get $kinds "$kind count"] \
+      [dict get $kinds "$kind worst"] [dict get $kinds "$kind total"]]
+  }
+}
+
+# The kit's delay cells serve hold repair: each gives several buffers' delay
+# in about a buffer's area. They are barred elsewhere with the other *xp*
+# cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
