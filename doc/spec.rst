@@ -406,9 +406,9 @@ Floorplan
 
 The partition is sized from its cell area. Utilization is the standard-cell
 area with taps, without fill, at global placement, over the core area less the
-macros and their halos. At 52% the 4,423 um2 of cells and taps need 8,505 um2,
+macros and their halos. At 52% the 4,416 um2 of cells and taps need 8,492 um2,
 and the four ring macros with their 5 um halos block 4,555 um2, so the core is
-13,064 um2. The outline's aspect follows from the top: two partitions side by
+13,049 um2. The outline's aspect follows from the top: two partitions side by
 side with a 10 um channel, two rows of them and the spine must make a 1.2 to 1
 die.
 
@@ -418,17 +418,17 @@ die.
    * - Item
      - Size (um)
    * - ``attn_head`` die
-     - 143.64 x 94.50
+     - 143.48 x 94.50
    * - ``attn_head`` core
-     - 141.48 x 92.34
+     - 141.32 x 92.34
    * - ``attn_engine`` die
-     - 301.59 x 251.37 (1.200 to 1)
+     - 301.27 x 251.37 (1.198 to 1)
    * - Spine
      - full width x 58.05
    * - Channel between partition columns
-     - 9.96
+     - 9.95
    * - Keep-out
-     - 14 x 14 at (113.64, 131.25) to (127.64, 145.25)
+     - 14 x 14 at (113.51, 131.25) to (127.51, 145.25)
 
 In the partition the four ring macros stand along the edge away from the
 spine in two mirrored pairs. The K pair faces the score array and the V pair
@@ -465,7 +465,10 @@ Power grid
 RTL freeze
 ----------
 
-The RTL is frozen from commit d233155, with ``LANES`` = 16 and a die of
-301.59 x 251.37 um (75,812 um2) from the utilization rule and the spine.
+The RTL is frozen from commit d233155, with ``LANES`` = 16. The die follows
+from the utilization rule and the spine: 301.27 x 251.37 um (75,730 um2) since
+synthesis maps each element of a register array to flops of its own, a
+change of the synthesis script alone that took 0.32 um off the width
+(301.59 x 251.37 um before).
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
