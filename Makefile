@@ -111,7 +111,7 @@ $(ENGINE)/placed.odb: $(ENGINE)/global_place.odb flow/place.tcl
 # CLOCK TREE, ROUTING AND FINISH
 # The top's tree and repair read the partition's final views.
 HEAD_VIEWS := $(HEAD)/attn_head.lef $(HEAD)/attn_head_ss.lib $(HEAD)/attn_head_ff.lib $(HEAD)/attn_head_tt.lib
-$(ENGINE)/cts.odb $(ENGINE)/global_route.odb $(ENGINE)/routed.odb $(ENGINE)/final.odb: $(HEAD_VIEWS)
+$(ENGINE)/cts.odb $(ENGINE)/global_route.odb $(ENGINE)/routed.odb $(ENGINE)/eco.odb $(ENGINE)/final.odb: $(HEAD_VIEWS)
 
 build/%/cts.odb: build/%/placed.odb flow/cts.tcl
 	$(call stage,$*,cts,cts)
@@ -122,7 +122,12 @@ build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl
 build/%/routed.odb: build/%/global_route.odb flow/detail_route.tcl
 	$(call stage,$*,detail_route,detail_route)
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/routed.odb flow/finish.tcl
+# The last timing misses are repaired on the routed database, on extracted
+# parasitics, and only the changed nets are routed again.
+build/%/eco.odb: build/%/routed.odb flow/eco.tcl
+	$(call stage,$*,eco,eco)
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco.odb flow/finish.tcl
 	$(call stage,$*,finish,finish)
 
 build/%/reports/final_func_ss_ff.rpt: build/%/final.odb build/%/final.spef flow/report.tcl

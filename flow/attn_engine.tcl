@@ -107,5 +107,8 @@ set clock_layers M4-M7
 # over u_head1, although the tracks themselves are free. The level goes on
 # to detailed routing with that overflow, and the detailed router must end
 # with no violation.
+set straight_port_nets {
+  {m_axis_t*} top
+}                                       ;# port pattern, edge: guides straight across the partition on M7
 set congestion_iterations 30
 set allow_congestion 1

@@ -32,8 +32,10 @@ set pin_groups {
 }                                       ;# ports edge start end layers
 
 # PORT REGISTERS
-# None are placed by hand: every pin faces the spine across rows.
+# None are placed by hand: every pin faces the spine across rows. Nor does
+# any net cross a partition to its pin.
 set port_register_plan {}
+set straight_port_nets {}
 
 # TAPS
 set tap_distance 25

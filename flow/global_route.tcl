@@ -41,6 +41,12 @@ set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 global_connect
 
+# Nets that cross a partition to their pins are given straight guides.
+source [file join [file dirname [info script]] straight_guides.tcl]
+foreach {pattern edge} $straight_port_nets {
+  straighten_port_guides $pattern $edge
+}
+
 # REPORTS
 estimate_parasitics -global_routing
 report_slack "after repair"
