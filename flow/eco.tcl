@@ -2,25 +2,36 @@ source [file join [file dirname [info script]] common.tcl]
 
 # TIMING ECO ON THE ROUTED DATABASE
 # Timing is read on the routed wires' extracted parasitics, both corners.
-# Cells are resized and buffers added where setup or hold still misses, only
-# the nets whose pins changed lose their wires, and the router finishes
-# them. Every cell that was there before keeps its place: unchanged cells
-# are locked around legalization. Where nothing misses, the routed database
-# passes through unchanged.
+# Where setup or hold still misses, cells change threshold flavour in place
+# (see REPAIR IN PLACE), and timing is read again. Where nothing misses, the
+# routed database passes through unchanged.
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set ::clock_tree_built 1
 open_checkpoint [file join $build_dir routed.odb] $sdc_file
 set block [ord::get_db_block]
 
-# Parasitics are extracted, written and read back for each corner, as the
-# final report reads them; read in place they gave slack far from it.
-define_process_corner -ext_model_index 0 X
+# Parasitics are extracted from the routed database in a session of its
+# own, because extraction drops the router's patches from the database it
+# runs in, and written as SPEF, which is read for each corner, as the final
+# report reads it. Threshold flavour swaps below keep every pin and wire, so
+# the same SPEF serves after them.
+set spef [file join $build_dir eco.spef]
+set extract_script [file join $build_dir eco_extract.tcl]
+set handle [open $extract_script w]
+puts $handle "read_db [file join $build_dir routed.odb]"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]"
+puts $handle "write_spef $spef"
+close $handle
+file delete $spef
+exec openroad -exit -no_init -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] \
+  -log [file join $build_dir eco_extract.log] $extract_script >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "extraction wrote no $spef"
+}
 proc extract {} {
-  global kit_dir build_dir corners
-  extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
-  set spef [file join $build_dir eco.spef]
-  write_spef $spef
+  global spef corners
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
@@ -65,79 +76,71 @@ if {!$misses} {
   exit
 }
 
-# Each instance's master and place before the repair.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# REPAIR IN PLACE
+# Only swaps between threshold flavours of one cell are made, which keep
+# every pin where it is, so no wire changes. A repair that moves or adds
+# cells needs the nets rerouted, and on the top that stopped in the router
+# (checkConnectivity break on net ahb_haddr[2], after the incremental global
+# route rebuilt guides over the partitions), so it is not used.
+# Setup misses are reported, not repaired: repair_timing, even limited to
+# flavour swaps, stopped with a segmentation fault on the extracted routed
+# top (signal 11 in its first pass).
 
-global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold: the cell that drives each failing input takes the next slower
+# flavour (SLVT to LVT, LVT to RVT), where the setup of the paths through it
+# keeps its margin.
+proc slower_master {name} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+set swaps 0
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-}
-set_case_analysis 0 [get_ports scan_en]
-
-# Only new and resized cells are legalized; the others are locked.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The nets of every new, resized or moved cell lose their wires.
-set changed {}
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+  set hold_report [file join $report_dir eco_hold_scan_en_$value.rpt]
+  report_checks -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 \
+    -format end > $hold_report
+  set handle [open $hold_report]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {![string match "*(VIOLATED)" $line]} {
       continue
     }
-  }
-  lappend changed $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    set endpoint [lindex $line 0]
+    set pins [get_pins -quiet $endpoint]
+    if {[llength $pins] == 0} {
+      continue
     }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set slower [slower_master [[$inst getMaster] getName]]
+    set master [expr {$slower eq "" ? "NULL" : [[ord::get_db] findMaster $slower]}]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set before [sta::worst_slack_scene [sta::find_scene ss] max]
+    $inst swapMaster $master
+    set after [sta::worst_slack_scene [sta::find_scene ss] max]
+    if {$after < min($before, 0.0)} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      continue
+    }
+    incr swaps
   }
 }
-set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
-puts "eco: [llength $changed] cells new, resized or moved, $removed removed, [dict size $nets] nets to reroute"
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco.rpt] -allow_congestion
-
-# ROUTING OF THE CHANGED NETS
-set drc_report [file join $report_dir eco_route_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "eco router violations: $markers"
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $swaps cells swapped to a slower flavour for hold"
 
 extract
 foreach value {1 0} {

@@ -63,3 +63,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# AHB-Lite inputs that the slave does not decode (the interface note,
+# section on the bus): bursts are taken beat by beat as single transfers
+# and the protection attributes are ignored.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave ignores HBURST and HPROT, and takes each beat of a burst as a single transfer; HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which both get a zero-wait OKAY"
+
+# CLOCK-DOMAIN CROSSINGS
+# core_clk and fabric_clk are unrelated. The register bus crosses by a
+# toggle handshake: the fabric side holds the request (word, write, data)
+# and flips req_toggle; the core side synchronizes the toggle, acts on its
+# edge and answers with ack_toggle after holding the read data and error
+# flag; the fabric side synchronizes that and only then takes the answer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req_toggle_reg", "u_core_regs.ack_toggle_reg", "u_sequencer.chunk_active_reg", "u_sequencer.init_busy_reg"]
+reason = "handshake toggles and the two status bits read by the bus, each through a two-flop synchronizer (attn_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.req_word[*]_reg", "u_ahb_regs.req_write_reg", "u_ahb_regs.req_wdata[*]_reg"]
+reason = "request fields are held from the toggle's flip until the acknowledge returns; the core side reads them only on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata[*]_reg", "u_core_regs.ack_error_reg"]
+reason = "answer fields are held from before the acknowledge toggle's flip until the next request; the fabric side reads them only when the synchronized acknowledge equals the request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_reg"]
+reason = "core reset, asserted asynchronously and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_core_regs.u_fabric_reset_sync.stage1_reg"]
+reason = "the bus reset holds the core half of the handshake in reset through a synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_reg"]
+reason = "the synchronized core reset holds the fabric half of the handshake in reset through a synchronizer in fabric_clk"
