@@ -60,6 +60,27 @@ for path in blocks:
         array.cell_index = mapped.cell_index()
         target.insert(array)
 
+# PLACEMENT OF THE BLOCKS
+# The DEF reader placed each block while its cell was still empty, so a
+# mirrored or rotated copy was turned about its DEF location instead of
+# having its outline's lower-left corner there, as DEF places it. Each copy
+# is moved back by the difference.
+block_cells = set()
+for path in blocks:
+    source = pya.Layout()
+    source.read(path)
+    block_cells.add(source.top_cell().name)
+for instance in list(top.each_inst()):
+    cell = layout.cell(instance.cell_index)
+    if cell.name not in block_cells:
+        continue
+    trans = instance.trans
+    placed = cell.bbox().transformed(trans)
+    shift = pya.Vector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+    if shift.x != 0 or shift.y != 0:
+        instance.transform(pya.Trans(shift))
+        print(f"stream: {cell.name} at {trans} moved by {shift}")
+
 # CHECKS
 # Only the SRAMs may stay empty, because the kit has no layout for them.
 result = pya.Layout()
