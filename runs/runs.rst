@@ -62,3 +62,12 @@ Runs that decided something have a record of their own beside this table.
      - 0
      - 0 router, 0 deck (13,029 stock markers)
      - 5,030 (37,391 placed cells)
+   * - ``route3``
+     - attn_engine
+     - routed, GDS, sign-off (pending list)
+     - -30.0 (sign-off, SS, extracted; scan_out ports)
+     - -40.3 (3 port endpoints)
+     - -4.0 (sign-off, FF, extracted; 5 SRAM inputs)
+     - 3,158 at global route (the router's M7 model over the partitions; straight guides replace it for the north outputs)
+     - 0 router, 0 deck (75,841 stock markers)
+     - 3,109 own cells (20,222 placed cells)

@@ -8,7 +8,7 @@ the 128 most recent keys of its head. It is built in ASAP7 at 933 MHz
 hardened partition, `attn_head`. The input and output are 256-bit AXI4-Stream
 ports and the registers sit on 32-bit AHB-Lite.
 
-![attn_head routed, with its clock tree in white](runs/route1_attn_head.png)
+![attn_engine routed, with the four attn_head copies, the spine and its clock tree in white](runs/route3_attn_engine.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the findings of the design
@@ -17,23 +17,26 @@ review and the tests that cover them are in
 
 ## Targets and results
 
-Figures of `attn_head` come from the sign-off run `route1` on commit
-d233155 (`runs/route1.rst`), and those of `attn_engine` from its placement
-`place1` (`runs/place1.rst`), which used an early abstract of the partition.
+Figures of `attn_head` come from its sign-off run `route2`
+(`runs/route2.rst`), and those of `attn_engine` from its sign-off run
+`route3` (`runs/route3.rst`), both on the databases that the flow of commit
+e26616e builds; the RTL is that of commit d233155.
 
 | Target | Limit | `attn_head` | `attn_engine` |
 |---|---|---|---|
-| Clock, core_clk | 1071.8 ps | setup +38.8 ps at SS, hold +13.9 ps at FF, extracted | setup +38.4 ps at SS after placement, ideal clock (estimate) |
+| Clock, core_clk | 1071.8 ps | setup +42.3 ps at SS, hold +7.9 ps at FF, extracted | setup -30.0 ps at SS (three scan_out ports), hold -4.0 ps at FF (five SRAM data inputs), extracted; internal paths and the shift mode's setup met (+52.3 ps) |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan) | 26,000 and 15,000 | 30,019 synthesized, 37,428 placed | 14,227 synthesized, 16,046 placed |
-| Cells (locked ceiling, 1.5x) | 52,000 and 30,000 | passes `size` | not judged yet |
-| Utilization at global placement | 52% | 52.7% | 27.1% of the spine |
-| SLVT share | 25% of cells | 0% | 1 cell |
-| Static IR drop | 0.8% and 2.2% | 0.60% | not run |
-| Power on the workload | none | 31.0 mW (18.6 mW in the SRAMs, at their stated figures) | not run |
-| Line and branch coverage | 90% | 99.0% and 97.8% | 99.8% and 99.4% |
+| Cells (plan) | 26,000 and 15,000 | 29,808 synthesized, 37,391 placed | 14,577 synthesized, 20,222 placed after the tree and 3,347 hold buffers |
+| Cells (locked ceiling, 1.5x) | 52,000 and 30,000 | passes `size` | passes `size` |
+| Utilization at global placement | 52% | 52.0% | 27.2% of the spine |
+| SLVT share | 25% of cells | 0% | 157 of 20,222 cells (0.8%) |
+| Static IR drop | 0.8% and 2.2% | 0.48% | 2.26% (misses, pending) |
+| Power on the workload | none | 31.0 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW, 138.8 mW of it in the SRAMs and the four partitions' own runs |
+| Line and branch coverage | 90% | 99.0% and 97.8% | 99.8% and 99.5% |
 | Mutants caught | 85% and 70% | 90% and 90% | 97% and 75% |
-| DRC, LVS | no marker beyond stock | pass, pass | not run |
+| DRC, LVS | no marker beyond stock | pass, pass | pass (0 beyond 75,841 stock markers, on 162 of 806 windows), pass |
+| Scan shift (own check) | every chain | 4 chains pass | 21 chains pass |
+| Flat timing (own check) | met | see `attn_engine` | fails: func setup -21.3 ps at SS, hold -4.0 ps at FF; 1 (func) and 8 (shift) reset-path endpoints left unconstrained |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
 figure through an SRAM is an estimate.
@@ -43,20 +46,31 @@ figure through an SRAM is an estimate.
 The specification, reference model, RTL, testbench, constraints and the
 flow to GDS exist for both levels, and CI is green. The RTL is frozen from
 commit d233155: a change now needs a reason from a report, a review or a
-failing test. The die is 301.59 x 251.37 um (75,812 um2), as the utilization
-rule and the spine give.
+failing test. The die is 301.27 x 251.37 um (75,730 um2), as the utilization
+rule and the spine give for the current synthesis.
 
-Nothing is signed off yet:
-
-- `attn_head` passes 27 sign-off checks, and `rtl`, where 16 bits of one
-  lane's product register read as differing from the RTL, stands on
-  `signoff/pending`, so its verdict is SIGNOFF OPEN.
-- `attn_engine` was placed and clock-tree built on the routed partition's
-  views, but its global route overflows over `u_head1`, where the north
-  output pins can be reached only on M7 (`runs/route1_engine.rst`). It has no
-  routed database or GDS yet, and its sign-off has not run.
-- The project's scan shift simulation passes on the routed partition. Flat
-  timing across the levels has not run, since the top is not routed.
+- `attn_head` is signed off: `signoff run signoff/attn_head.toml` gives
+  SIGNOFF PASS (27 checks passed, the rest not applicable). Its `rtl`
+  failure of the first route was a naming fault of synthesis, which merged
+  the score array's sixteen products into two wide words; synthesis now maps
+  each array element to flops of its own.
+- `attn_engine` is routed to GDS with 0 router violations, and
+  `signoff run signoff/attn_engine.toml --record` gives SIGNOFF OPEN: 25
+  checks pass (DRC, LVS, routing, crossings, rtl, equiv, gatesim, levels,
+  power among them), and four are open on `signoff/pending`, each with its
+  figure and cause: `slack` (three scan_out ports -30.0 ps at SS, five SRAM
+  data inputs -4.0 ps at FF), `clocks` (port skew 72 ps against 54 ps),
+  `electrical` (106 pins over the slew limit, on the south-edge ports'
+  unbuffered runs over the partitions) and `ir` (2.26% against 2.2%).
+  Nothing at this level is signed off.
+- Own checks: scan shift passes at both levels, the four-state reset
+  simulation and the floorplan checks pass, and flat timing fails (setup -21.3 ps at SS and hold -4.0 ps at FF in the
+  functional mode, the same paths as sign-off's, and reset-path endpoints
+  that the script counts as unconstrained).
+- The timing ECO stage (`flow/eco.tcl`) runs on the routed database but can
+  only swap threshold flavours in place: resizing with reroute stopped in
+  the router at the top and crashed on the partition, and `repair_timing`
+  crashed on the extracted top (`runs/route3.rst`).
 - The ECO revision has not been started.
 
 ## Building
