@@ -98,6 +98,8 @@ proc slower_master {name} {
   return ""
 }
 set swaps 0
+set unresolved 0
+set kept 0
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
   set hold_report [file join $report_dir eco_hold_scan_en_$value.rpt]
@@ -110,22 +112,23 @@ foreach value {0 1} {
     if {![string match "*(VIOLATED)" $line]} {
       continue
     }
-    set endpoint [lindex $line 0]
-    set pins [get_pins -quiet $endpoint]
-    if {[llength $pins] == 0} {
+    set pins [get_pins -quiet [lindex $line 0]]
+    if {[llength $pins] != 1} {
+      incr unresolved
       continue
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction==output"]
-    if {[llength $driver] != 1} {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pins]]]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      incr unresolved
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    set inst [$driver getInst]
     set slower [slower_master [[$inst getMaster] getName]]
     set master [expr {$slower eq "" ? "NULL" : [[ord::get_db] findMaster $slower]}]
     if {$master eq "NULL"} {
+      incr kept
+      puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no slower flavour"
       continue
     }
     set old [[$inst getMaster] getName]
@@ -134,13 +137,18 @@ foreach value {0 1} {
     set after [sta::worst_slack_scene [sta::find_scene ss] max]
     if {$after < min($before, 0.0)} {
       $inst swapMaster [[ord::get_db] findMaster $old]
+      incr kept
+      puts "eco: [$inst getName] kept as $old, since $slower made setup worse"
       continue
     }
     incr swaps
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: $swaps cells swapped to a slower flavour for hold"
+puts "eco: $swaps cells swapped to a slower flavour for hold, $kept drivers with no slower flavour or whose swap hurt setup, $unresolved endpoints whose driver was not found"
+if {$unresolved > 0} {
+  error "eco: $unresolved hold endpoints could not be traced to their driver"
+}
 
 extract
 foreach value {1 0} {
