@@ -96,14 +96,16 @@ Own checks on this database
 
 - Scan shift: all 21 chains pass (20 in core_clk, one of 81 flops in
   fabric_clk), ``SCAN SHIFT PASS attn_engine``.
-- Flat timing (both netlists, SPEF per copy; run on the final database
-  before the patch fix, so its wires differed from the signed database in
-  the dropped patches only): func SS setup -21.3 ps, func FF hold -4.0 ps,
-  shift SS setup +52.3 ps, shift FF hold -4.0 ps; hold inside the
-  partitions +10.5 ps flat. The script fails on the hold miss and on one
-  unconstrained endpoint, ``u_core_reset_sync.stage1_reg/D``, the core
-  reset synchronizer's first stage, which the SDC leaves untimed on purpose
-  and the script does not yet exempt.
+- Flat timing (both netlists, SPEF per copy, on the signed database): func
+  SS setup -21.3 ps on a scan path from the top into
+  ``u_head2/u_softmax.delay_weight[5][9]_reg/SI``, which the hierarchical
+  view keeps inside the partition's port budget; func FF hold -4.0 ps on
+  the query-buffer inputs that sign-off also finds; shift SS setup +52.3 ps,
+  shift FF hold -4.0 ps; hold inside the partitions +10.5 ps flat. The
+  script fails on those misses and on reset-path endpoints that it counts
+  as unconstrained (``u_core_reset_sync.stage1_reg/D`` in func, seven reset
+  registers more in shift), which the SDC leaves untimed on purpose and the
+  script does not yet exempt.
 
 Sign-off
 --------

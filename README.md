@@ -19,8 +19,12 @@ review and the tests that cover them are in
 
 Figures of `attn_head` come from its sign-off run `route2`
 (`runs/route2.rst`), and those of `attn_engine` from its sign-off run
-`route3` (`runs/route3.rst`), both on the databases that the flow of commit
-e26616e builds; the RTL is that of commit d233155.
+`route3` (`runs/route3.rst`). The RTL is that of commit d233155. The
+partition's database was built by the flow of commit 677d0d0; the top's by
+that of commit e26616e. The flow commits between them leave the
+partition's own flow unchanged but for hold repair after its clock tree,
+which may now use the kit's delay cells, so a rebuild from a clean checkout
+can differ there from the signed partition.
 
 | Target | Limit | `attn_head` | `attn_engine` |
 |---|---|---|---|
@@ -36,7 +40,7 @@ e26616e builds; the RTL is that of commit d233155.
 | Mutants caught | 85% and 70% | 90% and 90% | 97% and 75% |
 | DRC, LVS | no marker beyond stock | pass, pass | pass (0 beyond 75,841 stock markers, on 162 of 806 windows), pass |
 | Scan shift (own check) | every chain | 4 chains pass | 21 chains pass |
-| Flat timing (own check) | met | see `attn_engine` | fails: func setup -21.3 ps at SS, hold -4.0 ps at FF; 1 (func) and 8 (shift) reset-path endpoints left unconstrained |
+| Flat timing (own check) | met | see `attn_engine` | fails: func setup -21.3 ps at SS (a scan path into `u_head2`'s first scan flop, which the hierarchical view keeps inside the partition's port budget), hold -4.0 ps at FF (the SRAM inputs that sign-off also finds); 1 (func) and 8 (shift) reset-path endpoints counted as unconstrained |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
 figure through an SRAM is an estimate.
@@ -64,9 +68,11 @@ rule and the spine give for the current synthesis.
   unbuffered runs over the partitions) and `ir` (2.26% against 2.2%).
   Nothing at this level is signed off.
 - Own checks: scan shift passes at both levels, the four-state reset
-  simulation and the floorplan checks pass, and flat timing fails (setup -21.3 ps at SS and hold -4.0 ps at FF in the
-  functional mode, the same paths as sign-off's, and reset-path endpoints
-  that the script counts as unconstrained).
+  simulation and the floorplan checks pass, and flat timing fails: setup -21.3 ps at SS on a scan path from the top
+  into `u_head2`'s first scan flop, which only flat timing sees; hold
+  -4.0 ps at FF on the SRAM inputs that sign-off also finds; and reset-path
+  endpoints that the script counts as unconstrained, a weakness of the
+  script, which does not yet exempt them.
 - The timing ECO stage (`flow/eco.tcl`) runs on the routed database but can
   only swap threshold flavours in place: resizing with reroute stopped in
   the router at the top and crashed on the partition, and `repair_timing`
