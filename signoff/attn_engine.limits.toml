@@ -63,3 +63,7 @@ output_pct = [0, 45]
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 4400
+
+[[goal]]
+figure = "die_area_um2"
+max = 76500
