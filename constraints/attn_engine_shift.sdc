@@ -15,11 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds test_mode and scan_en high, so both reset synchronizers
-# are bypassed, every clock gate is open through its test enable and every
-# scan flop takes SI.
+# Shift mode holds test_mode high, so both reset synchronizers are bypassed.
+# The tester drives scan_en high, which opens every clock gate through its
+# test enable and makes every scan flop take SI; it is timed as an input
+# below, not held by case analysis, so that its tree is timed too.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -118,3 +118,10 @@ set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
+
+# The scan enable reaches the scan flops and clock gates of both clocks, and
+# takes the scan ports' budget against each.
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]

@@ -36,14 +36,27 @@ if {$driver ne ""} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered inside the partition, and the top registers its
-# side too, so each side of the boundary starts with half a period. The scan
-# ports go straight to and from flops as well.
+# Every functional port is registered inside the partition, and the top
+# registers its side too, so each side of the boundary starts with half a
+# period.
 set outside [at_mean_arrival core_clk]
 set half [expr {0.5 * $core_period}]
-set inputs [get_ports {rst_n ld_* seq_* drn_req scan_in*}]
-set outputs [get_ports {drn_valid drn_data* scan_out*}]
+set inputs [get_ports {rst_n ld_* seq_* drn_req}]
+set outputs [get_ports {drn_valid drn_data*}]
 set_input_delay {*}$outside -max $half $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $half $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# A scan pin's path passes through the top to a top port with no top flop
+# between, so its two budgets are in series. Each chain starts and ends on a
+# flop placed at its pin, the partition keeps a quarter of the period and
+# the top's repeated run takes the other 75%, in both modes. The scan enable
+# is held by case analysis here and timed in shift mode only.
+set scan_outside [expr {0.75 * $core_period}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_outside $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_outside $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -37,6 +37,12 @@ set pin_groups {
 set port_register_plan {}
 set straight_port_nets {}
 
+# SCAN CHAIN ENDS
+# A path through a scan pin has the partition's budget and the top's in
+# series, so each chain starts and ends on a flop placed right inside its
+# pin, spread over this many rows at the edge.
+set scan_end_rows 3
+
 # TAPS
 set tap_distance 25
 set row_min_width 2.0
@@ -75,3 +81,11 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set congestion_iterations 100
 set allow_congestion 0
+
+# ECO
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than on
+# its own, so the routed partition is brought to 10 ps of hold, which also
+# covers a few ps between this flow's extraction and sign-off's.
+set eco_setup_margin 0                  ;# ps
+set eco_hold_margin 10                  ;# ps
+set eco_rounds 2

@@ -2,7 +2,11 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir libs.tcl]
 
 set design $::env(DESIGN)
-set build_dir [file join build $design]
+# Results go to build/ unless BUILD_ROOT names another folder; the
+# partition's views are read from PARTITION_ROOT, by default the same root.
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set partition_root [expr {[info exists ::env(PARTITION_ROOT)] ? $::env(PARTITION_ROOT) : $build_root}]
+set build_dir [file join $build_root $design]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set constraint_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
@@ -48,21 +52,21 @@ foreach corner $corners {
     read_liberty -corner $corner $file
   }
   foreach partition $partitions {
-    read_liberty -corner $corner [file join build $partition ${partition}_$corner.lib]
+    read_liberty -corner $corner [file join $partition_root $partition ${partition}_$corner.lib]
   }
 }
 
 # The one loader of every stage: a netlist or a checkpoint, then the given
 # constraints, which must name nothing that the design lacks.
 proc open_checkpoint {checkpoint sdc} {
-  global design kit_tech_lef kit_dir dont_use_cells partitions signal_layers clock_layers
+  global design partition_root kit_tech_lef kit_dir dont_use_cells partitions signal_layers clock_layers
   if {[file extension $checkpoint] eq ".v"} {
     read_lef $kit_tech_lef
     foreach lef [concat [kit_cell_lefs] [macro_lefs $design]] {
       read_lef $lef
     }
     foreach partition $partitions {
-      read_lef [file join build $partition $partition.lef]
+      read_lef [file join $partition_root $partition $partition.lef]
     }
     read_verilog $checkpoint
     link_design $design
@@ -99,3 +103,18 @@ proc open_checkpoint {checkpoint sdc} {
   set_dont_use $dont_use_cells
 }
 
+# SCAN ENABLE FOR REPAIR
+# The functional SDC holds scan_en at 0, and the shift SDC times it as an
+# input. For hold repair the enable is freed and given a minimum input
+# delay of 0 against each clock, as shift mode has, so that the shift paths
+# into SI and the enable's own paths into SE and the clock gates are
+# repaired too. It gets no maximum delay, so no setup path starts at it.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set first 1
+  foreach clock [all_clocks] {
+    set options [expr {$first ? {} : {-add_delay}}]
+    set_input_delay {*}[at_mean_arrival [get_full_name $clock]] -min 0 {*}$options [get_ports scan_en]
+    set first 0
+  }
+}

@@ -30,7 +30,7 @@ report_slack "global route"
 
 # TIMING REPAIR
 # Repair on route estimates, then route the nets that it touched again.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 if {![info exists ::scan_sync_pattern]} { set ::scan_sync_pattern {*_sync.stage*} }
 if {![info exists ::scan_chain_file]} {
-  set ::scan_chain_file [file join build [$block getName] scan_chains.txt]
+  set ::scan_chain_file [file join $::build_root [$block getName] scan_chains.txt]
   if {[info exists ::env(OUT_DIR)]} {
     set ::scan_chain_file [file join $::env(OUT_DIR) scan_chains.txt]
   }
@@ -70,12 +70,74 @@ foreach clock [dict keys $domains] {
 # Each domain's flops are laid on a serpentine of horizontal bands, and the
 # serpentine is cut into chains of equal length, so each chain covers a
 # compact band of the domain.
+# CHAIN ENDS AT THE PINS
+# Where scan_end_rows is set (the partition), a path through a scan pin has
+# two budgets in series, so each chain starts and ends on a flop placed at its
+# pin: the flops nearest to the scan pins are taken out of the serpentine,
+# and the n-th of them goes straight inside its pin, in the n-th of the given
+# number of rows nearest to the pin's edge, before legalization.
+proc scan_pin_point {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    error "scan_stitch: no placed pin $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set end_rows [expr {[info exists ::scan_end_rows] ? $::scan_end_rows : 0}]
+set pinned_ends {}
 set order {}
 dict for {clock bits} $::scan_chains {
   if {![dict exists $domains $clock]} {
     error "scan_stitch: no scan flop on $clock"
   }
   set flops [dict get $domains $clock]
+  set chain_ends {}
+  if {$end_rows > 0} {
+    set pins {}
+    foreach bit $bits {
+      lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    set pin_points [lmap pin $pins {scan_pin_point $block $pin}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 0}]] / [llength $pin_points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / [llength $pin_points]}]
+    set ranked {}
+    foreach inst $flops {
+      if {[string match $::scan_sync_pattern [$inst getName]]} continue
+      lassign [scan_inst_point $inst] x y
+      lappend ranked [list [expr {hypot($x - $cx, $y - $cy)}] $inst]
+    }
+    set nearest [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {[llength $pins] - 1}]] {lindex $entry 1}]
+    if {[llength $nearest] != [llength $pins]} {
+      error "scan_stitch: too few flops on $clock for the chain ends"
+    }
+    # Each pin takes the nearest of the remaining flops, pins west to east.
+    set pin_order [lsort -integer -index 1 [lmap pin $pins point $pin_points {list $pin [lindex $point 0] [lindex $point 1]}]]
+    foreach entry $pin_order {
+      lassign $entry pin x y
+      set best ""
+      set best_distance 0
+      foreach inst $nearest {
+        lassign [scan_inst_point $inst] ix iy
+        set distance [expr {hypot($ix - $x, $iy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      set nearest [lsearch -all -inline -not -exact $nearest $best]
+      dict set chain_ends $pin $best
+      lappend pinned_ends [list $pin $x $y $best]
+    }
+    set ends [dict values $chain_ends]
+    set flops [lmap inst $flops {expr {$inst in $ends ? [continue] : $inst}}]
+  }
   set points {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -100,7 +162,37 @@ dict for {clock bits} $::scan_chains {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    lappend order [list $clock [lindex $bits $chain] [lrange $serpentine $first $last]]
+    set bit [lindex $bits $chain]
+    set chain_flops [lrange $serpentine $first $last]
+    if {$end_rows > 0} {
+      set chain_flops [concat [list [dict get $chain_ends "scan_in\[$bit\]"]] $chain_flops [list [dict get $chain_ends "scan_out\[$bit\]"]]]
+    }
+    lappend order [list $clock $bit $chain_flops]
+  }
+}
+
+# The end flops go inside their pins, spread over the rows nearest to the
+# pins' edge, and legalization takes them from there.
+if {$end_rows > 0} {
+  set rows_near {}
+  foreach row [$block getRows] {
+    lappend rows_near [list [[$row getBBox] yMin] [$row getOrient] [[$row getBBox] xMin] [[$row getBBox] xMax]]
+  }
+  set rows_near [lsort -integer -index 0 $rows_near]
+  set index 0
+  foreach entry [lsort -integer -index 1 $pinned_ends] {
+    lassign $entry pin x y inst
+    if {$y > [[$block getCoreArea] yMin]} {
+      error "scan_stitch: chain ends are placed for pins on the bottom edge only, $pin is not"
+    }
+    lassign [lindex $rows_near [expr {$index % $end_rows}]] row_y orientation row_x0 row_x1
+    set width [[$inst getMaster] getWidth]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set cell_x [expr {max($row_x0, min($row_x1 - $width, (($x - $width / 2) / $site_width) * $site_width))}]
+    $inst setOrient $orientation
+    $inst setLocation $cell_x $row_y
+    puts "scan_stitch: [$inst getName] placed inside $pin"
+    incr index
   }
 }
 

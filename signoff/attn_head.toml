@@ -28,6 +28,15 @@ modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# A scan pin's path runs on through the top to a top port with no top flop
+# between, so the partition keeps a quarter of the period and the top's
+# repeated run takes 75%, in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
