@@ -9,9 +9,11 @@ set place_density 0.60
 # Partitions take the corners, with their pin edges facing the spine and
 # their clock pins at the center. Spine macros stand at mid-height: the query
 # buffer at the west end behind the stream input, the bias table west of the
-# keep-out, and the output buffer at the east end under u_head1, each with
-# its pins facing west toward the logic that writes it.
+# keep-out, and the output buffer east of the normalizer, each with its pins
+# facing west toward the logic that writes it. The output stage stands east
+# of the output buffer at the spine's east end.
 set macro_halo 5.0
+set partition_side_halo 1.0             ;# across the center channel
 set partition_plan {
   u_head0 R0   0 1
   u_head1 MY   1 1
@@ -21,7 +23,7 @@ set partition_plan {
 set spine_macro_plan {
   *u_query_buffer*  fakeram7_64x256 R0 west    24.0
   *u_bias_table*    fakeram7_256x32 R0 keepout 12.0
-  *u_output_buffer* fakeram7_64x256 R0 east    10.0
+  *u_output_buffer* fakeram7_64x256 R0 east    48.5
 }                                       ;# pattern master orientation anchor distance
 
 # KEEP-OUT
@@ -30,22 +32,21 @@ set keepout_center_x 0.40               ;# of the die width
 set keepout_center_y 0.55               ;# of the die height
 set keepout_halo 1.0                    ;# rows cut beyond the keep-out, um
 
+# CENTER CHANNEL
+set channel_blockage 1
+
 # PINS
-# The input stream enters the spine from the west on M4 and M6. Everything
-# else is on M7 and reaches the spine over the partitions: the output stream
-# from the north edge over u_head1, and the bus, clocks, resets and test
-# ports from the south edge near the center, where the registers and
-# crossings sit. core_clk comes up the center channel. The output pins stand
-# over the stretch of spine between the center channel and the output
-# buffer's halo (about 176 to 247 um), where rows run under them; over the
-# buffer itself no register can stand below its pin.
+# The input stream enters the spine from the west on M4 and M6. The output
+# stream leaves on M7 from the north edge over u_head1, above the output
+# stage at the spine's east end. Its ready input, and the bus, clock, reset
+# and test ports of the south edge, sit in the mouths of the center channel
+# and are repeated along it to the spine, because an input's assumed driver
+# can't drive a run over a partition and no repeater can stand there.
 set pin_groups {
   {s_axis_*}                             left   {$spine_y0 + 3} {$spine_y1 - 3}   {M4 M6}
-  {m_axis_*}                             top    {$east_x + 20} {$core_x1 - 52}    M7
-  {ahb_*}                                bottom {0.20 * $die_width} {0.44 * $die_width} M7
-  {fabric_clk core_rst_n}                bottom {0.45 * $die_width} {0.47 * $die_width} M7
-  {core_clk}                             bottom {$east_x - $engine_channel / 2} {$east_x - $engine_channel / 2} M7
-  {scan_en test_mode scan_in* scan_out*} bottom {0.56 * $die_width} {0.80 * $die_width} M7
+  {m_axis_tvalid m_axis_tdata* m_axis_tlast} top {$core_x1 - 40} {$core_x1 - 3} M7
+  {m_axis_tready}                        top    {$channel_x0 + 4.5} {$channel_x1 - 4.5} M7
+  {ahb_* core_clk core_rst_n fabric_clk scan_en test_mode scan_in* scan_out*} bottom {$channel_x0 + 1.2} {$channel_x1 - 1.2} {M3 M5 M7}
 }                                       ;# ports edge start end layers
 
 # PORT REGISTERS
@@ -55,8 +56,20 @@ set pin_groups {
 # placement, spread over the given number of rows, and held there until
 # legalization. Entry: port pattern, edge, rows.
 set port_register_plan {
-  {m_axis_t*} top 6
+  {m_axis_t*} top 8
 }
+
+# CHANNEL PORTS
+# Each port of these groups gets its buffer in the channel rows beside its
+# pin, and repeaters up the channel to the spine at the given spacing (um).
+# The clocks are left to the tree. Entry: port patterns, edge, repeater master,
+# spacing.
+set channel_port_plan {
+  {ahb_* core_rst_n scan_en test_mode scan_in* scan_out*} bottom BUFx4_ASAP7_75t_L 30.0
+  {m_axis_tready}                                                    top    BUFx4_ASAP7_75t_L 30.0
+}
+
+set legalize_displacement {500 400}     ;# um, across and along the rows
 
 # TAPS
 set tap_distance 25
@@ -66,12 +79,15 @@ set row_min_width 2.0
 # The spine has the partition's rails and straps. M7 straps cover the die and
 # join the partitions' M6 supply pins, and M8 and M9 straps stand in for the
 # SoC grid above. Vias from M6 to M7 and from M8 to M9 are spread to keep the
-# cut spacing of the kit's rules.
+# cut spacing of the kit's rules. Each partition's current is drawn at one
+# node at its center in the top's analysis, so the M7 pitch over the
+# partitions sets the top's drop: 7.2 um leaves 382 free M7 tracks for the
+# 258 north pins, where 5.4 um would leave 316.
 set rail_width 0.018
 set strap_layers {
   M5 0.12  0.072 5.4  0.300
   M6 0.288 0.096 5.4  0.513
-  M7 0.544 0.128 10.8 2.0
+  M7 0.544 0.128 7.2  2.0
   M8 1.6   0.4   20.0 4.0
   M9 1.6   0.4   20.0 4.0
 }                                       ;# layer width spacing pitch offset
@@ -93,10 +109,23 @@ set macro_connections {
 }                                       ;# master lower upper cut_pitch
 
 # CLOCK TREE AND REPAIR
+# The SRAMs need 50 ps of hold at every corner and their inputs are driven
+# from nearby registers, so their clocks are tapped 40 ps ahead of the
+# registers' mean, which their inputs' setup slack (180 ps or more) allows.
+# Hold margins follow the shift of hold slack from the tree to sign-off,
+# measured by scripts/hold_shift.tcl on the first full pass (99th
+# percentile): 28 ps at SRAM inputs, 11 at partition inputs, 9 at scan
+# inputs and 7 at other flop inputs.
 set cts_buffer BUFx12_ASAP7_75t_L
+set sram_clock_advance 40               ;# ps
+set port_register_tolerance 25          ;# ps from the mean latency
 set setup_margin 10                     ;# ps
 set hold_buffer_percent 40              ;# of the instances, for hold repair
-set hold_margin 10                      ;# ps
+set hold_margin 9                       ;# ps
+set hold_macro_margins {
+  fakeram* 19
+  attn_head 2
+}                                       ;# master, ps beyond hold_margin
 
 # ROUTING
 set signal_layers M2-M7
@@ -112,3 +141,8 @@ set straight_port_nets {
 }                                       ;# port pattern, edge: guides straight across the partition on M7
 set congestion_iterations 30
 set allow_congestion 1
+
+# ECO
+set eco_setup_margin 0                  ;# ps
+set eco_hold_margin 2                   ;# ps
+set eco_rounds 2

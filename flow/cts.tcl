@@ -14,7 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 # macro clock pins are taken off the net for the build and tapped from the
 # finished tree afterwards. Each entry: pin, net, insertion delay in ps.
 proc partition_insertion {partition} {
-  set handle [open [file join build $partition ${partition}_ss.lib]]
+  global partition_root
+  set handle [open [file join $partition_root $partition ${partition}_ss.lib]]
   set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle]]
   close $handle
   if {[llength $paths] != 4} {
@@ -43,6 +44,8 @@ puts "[expr {[llength $macro_clocks] / 3}] macro clock pins taken off the tree"
 # CLOCK TREE
 # BUFx12 throughout, with clock wires estimated on M5.
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -sink_clustering_enable -repair_clock_nets
+source [file join $flow_dir channel_ports.tcl]
+channel_adopt_clock_cells
 
 # CONSTRAINTS WITH THE TREE
 # Port delays now count from the mean arrival at the registers, so the SDC
@@ -142,6 +145,9 @@ foreach {iterm net_name insertion} $macro_clocks {
   }
   set clock [get_full_name [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clocks]]
   set target [expr {[dict get $register_latency $clock] - $insertion}]
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]] && [info exists sram_clock_advance]} {
+    set target [expr {$target - $sram_clock_advance}]
+  }
 
   # The buffer stands just outside the halo of the macro edge that holds the pin.
   set pin [$iterm getBBox]
@@ -190,6 +196,120 @@ if {[llength $taps] > 0} {
 }
 detailed_placement
 
+# PORT REGISTERS
+# Registers on port paths must stay near the mean latency of their clock,
+# since the port budgets count from it. Any that the tree left further off
+# than port_register_tolerance gets a buffer of its own beside it, fed from
+# the net of its own gating branch whose arrival best gives it the mean, as
+# the macros are. The branch is found by walking up from its leaf through
+# clock buffers and inverters to a clock gate or the port.
+proc branch_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+proc port_registers {} {
+  set skip {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  lappend skip scan_en test_mode
+  set sources [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set registers {}
+  foreach path [find_timing_paths -from $sources -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [$path pin]]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [lrange [[$path path] pins] 1 end] {
+      if {[regexp {/(CLK|clk)$} [get_full_name $pin]]} {
+        set cell [get_cells -of_objects $pin]
+        dict set registers [get_full_name $cell] $cell
+        break
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+if {[info exists port_register_tolerance]} {
+  unset_case_analysis [get_ports scan_en]
+  set port_taps {}
+  set checked 0
+  foreach cell [port_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr checked
+    set clock [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+    if {[llength $clock] != 1 || ![dict exists $register_latency $clock]} {
+      continue
+    }
+    set target [dict get $register_latency $clock]
+    set arrival [pin_arrival $iterm]
+    if {abs($arrival - $target) <= $port_register_tolerance} {
+      continue
+    }
+    set nets [tree_nets [branch_root [$iterm getNet]]]
+    set box [$inst getBBox]
+    set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$buffer_master getWidth]))}]
+    set y [$box yMin]
+    $iterm disconnect
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_port_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [best_tap $nets $x $y $target]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend port_taps $iterm $buffer $nets $target $arrival
+    incr index
+  }
+  estimate_parasitics -placement
+  foreach {iterm buffer nets target arrival} $port_taps {
+    set input [$buffer findITerm A]
+    set tap_driver [[$input getNet] getFirstOutput]
+    if {$tap_driver eq "NULL"} {
+      set tap_driver $input
+    }
+    set stage [expr {[pin_arrival $iterm] - [pin_arrival $tap_driver]}]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    $input connect [best_tap $nets $x $y [expr {$target - $stage}]]
+  }
+  estimate_parasitics -placement
+  puts "port registers: $checked checked, [expr {[llength $port_taps] / 5}] beyond $port_register_tolerance ps of the mean given a buffer of their own"
+  foreach {iterm buffer nets target arrival} $port_taps {
+    puts [format "%s from %s: %.1f ps at SS, was %.1f, target %.1f ps" [[$iterm getInst] getName] \
+      [[[$buffer findITerm A] getNet] getName] [pin_arrival $iterm] $arrival $target]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
+
 proc report_slack {label} {
   global corners
   foreach corner $corners {
@@ -204,9 +324,7 @@ report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 
 # TIMING REPAIR
-# The scan enable is freed so that the shift paths into SI get hold repair
-# too. It has no input delay, so it starts no path of its own.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 write_db [file join $build_dir cts_tree.odb]
 
 # Hold misses at FF before repair, counted by the kind of endpoint: scan
@@ -257,7 +375,41 @@ foreach kind {scan_input flop_data macro_or_other output_port} {
 # cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Endpoints whose hold moves further between the tree and sign-off get a
+# wider margin: for the repair only, the clock pins of each macro master in
+# hold_macro_margins carry that much more hold uncertainty than the SDC's.
+set widened {}
+if {[info exists hold_macro_margins]} {
+  set handle [open $sdc_file]
+  set sdc_text [read $handle]
+  close $handle
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+    error "no hold uncertainty in $sdc_file"
+  }
+  foreach {pattern extra} $hold_macro_margins {
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        foreach clock_pin {clk core_clk} {
+          if {[$inst findITerm $clock_pin] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/$clock_pin]
+          }
+        }
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "hold margin: no clock pin of $pattern"
+    }
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $extra}] $pins
+    lappend widened {*}$pins
+    puts "hold margin of $pattern: $hold_margin + $extra ps on [llength $pins] clock pins"
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[llength $widened] > 0} {
+  unset_clock_uncertainty -hold $widened
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

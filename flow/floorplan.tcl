@@ -177,11 +177,17 @@ if {$design eq "attn_engine"} {
 # Rows are cut around every macro by its halo and around the keep-out, so
 # that no cell and no M1 or M2 rail lands there. The cut is made here one box
 # at a time, because tapcell's own cut leaves rows where two halos overlap.
+# A partition's halo across the center channel is partition_side_halo, so
+# that the channel keeps rows for its repeaters.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend row_cuts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set side_halo $halo
+    if {[[$inst getMaster] getName] in $partitions && [info exists partition_side_halo]} {
+      set side_halo [expr {round($partition_side_halo * $dbu)}]
+    }
+    lappend row_cuts [list [expr {[$box xMin] - $side_halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $side_halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 set step [$site getWidth]
@@ -206,6 +212,22 @@ foreach cut $row_cuts {
     }
     if {$east_sites > 0} {
       odb::dbRow_create $block ${name}_e $site $east_x0 $row_y $orientation HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+# The channel lies between the placed partition columns.
+if {$design eq "attn_engine"} {
+  set channel_x0 $core_x0
+  set channel_x1 $core_x1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      set box [$inst getBBox]
+      if {[$box xMin] / double($dbu) < $die_width / 2} {
+        set channel_x0 [expr {max($channel_x0, [$box xMax] / double($dbu))}]
+      } else {
+        set channel_x1 [expr {min($channel_x1, [$box xMin] / double($dbu))}]
+      }
     }
   }
 }
@@ -260,5 +282,18 @@ foreach term [$block getBTerms] {
 # tap reach.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance $tap_distance \
   -halo_width_x 0 -halo_width_y 0 -row_min_width $row_min_width
+
+# CENTER CHANNEL
+# Above and below the spine the channel holds only port repeaters, clock
+# trunks and straps. Its rows keep their taps, and a placement blockage keeps
+# every other cell out until legalization, which turns it into an exclusive
+# region of the repeaters and taps (channel_ports.tcl).
+if {$design eq "attn_engine" && [info exists channel_blockage] && $channel_blockage} {
+  foreach {y0 y1} [list $core_y0 $spine_y0 $spine_y1 $core_y1] {
+    odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($channel_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  puts [format "center channel %.3f to %.3f um, blocked above and below the spine" $channel_x0 $channel_x1]
+}
 
 write_db [file join $build_dir floorplan.odb]

@@ -153,6 +153,12 @@ if {$step eq "global"} {
   # this repair only.
   unset_case_analysis [get_ports scan_en]
   buffer_ports
+  if {[info exists channel_port_plan]} {
+    source [file join $flow_dir channel_ports.tcl]
+    foreach {patterns edge master spacing} $channel_port_plan {
+      channel_ports $patterns $edge $master $spacing
+    }
+  }
   estimate_parasitics -placement
   repair_design
   global_connect
@@ -165,7 +171,18 @@ if {$step eq "detail"} {
   open_checkpoint [file join $build_dir global_place.odb] $sdc_file
 
   # LEGALIZATION
-  detailed_placement
+  # Global placement draws the logic behind the channel ports toward their
+  # pins, onto the channel's blockage, from where the nearest rows are in
+  # the spine, up to 95 um away.
+  if {[info exists legalize_displacement]} {
+    detailed_placement -max_displacement $legalize_displacement
+  } else {
+    detailed_placement
+  }
+  if {[info exists channel_port_plan]} {
+    source [file join $flow_dir channel_ports.tcl]
+    channel_fence
+  }
   optimize_mirroring
   estimate_parasitics -placement
   set scene [sta::find_scene ss]
