@@ -165,16 +165,38 @@ build/%/layout.png: build/%/final.odb scripts/layout_image.py
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off partition first, and then the
 # project's own checks run. Set PROJECT_CHECKS to choose among them.
-PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing
-check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head && $(PYTHON) scripts/check_floorplan.py attn_engine
+PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing clocks
+check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)/final.odb && \
+	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb
 check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.odb && \
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(ENGINE)/final.odb --partition attn_head=$(HEAD)/final.odb
 check_xprop_reset = $(PYTHON) scripts/xprop_reset.py
-check_flat_timing = for mode in func shift; do for corner in ss ff; do MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$${mode}_$$corner.log || exit 1; done; done
+# Flat timing and the clock report read the routed levels, which CI does
+# not build, so each is seen failing on its bad input here, before its runs.
+# Every mode, corner and level runs before the check fails.
+negative_flat_timing = mkdir -p build/checks/flat_unbounded && \
+	patch -s -o - constraints/attn_engine_func.sdc tests/cases/flat_timing_unbounded_reset.patch > build/checks/flat_unbounded/attn_engine_func.sdc && \
+	! SDC_DIR=build/checks/flat_unbounded MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_unbounded.log && \
+	grep -q "^unconstrained endpoints: 1 " build/checks/flat_unbounded.log && \
+	grep -q "^  u_core_reset_sync.stage1_reg/D$$" build/checks/flat_unbounded.log
+check_flat_timing = $(negative_flat_timing) || exit 1; status=0; \
+	for mode in func shift; do for corner in ss ff; do \
+	MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+negative_clocks = mkdir -p build/checks/clock_late_leaf && \
+	cat constraints/attn_head_func.sdc tests/cases/clock_report_late_leaf.sdc > build/checks/clock_late_leaf/attn_head_func.sdc && \
+	! SDC_DIR=build/checks/clock_late_leaf FLAT_TOP=attn_head MODE=func CORNER=ss $(STA) -no_splash -exit scripts/clock_report.tcl > build/checks/clock_late_leaf.log && \
+	grep -q "^attn_head .*FAIL$$" build/checks/clock_late_leaf.log && \
+	grep -q "^    seq_start_q_reg " build/checks/clock_late_leaf.log
+check_clocks = $(negative_clocks) || exit 1; status=0; \
+	for top in attn_head attn_engine; do for mode in func shift; do for corner in ss ff; do \
+	FLAT_TOP=$$top MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/clock_report.tcl > build/clock_report_$${top}_$${mode}_$$corner.log || status=1; \
+	done; done; done; exit $$status
 script_floorplan = scripts/check_floorplan.py
 script_scan_shift = scripts/scan_shift.py
 script_xprop_reset = scripts/xprop_reset.py
 script_flat_timing = scripts/flat_timing.tcl
+script_clocks = scripts/clock_report.tcl
 
 signoff: final
 	$(SIGNOFF) run signoff/attn_head.toml --out build/signoff/attn_head
@@ -188,6 +210,7 @@ project-checks:
 	    scan_shift) script=$(script_scan_shift); command='$(check_scan_shift)';; \
 	    xprop_reset) script=$(script_xprop_reset); command='$(check_xprop_reset)';; \
 	    flat_timing) script=$(script_flat_timing); command='$(check_flat_timing)';; \
+	    clocks) script=$(script_clocks); command='$(check_clocks)';; \
 	    *) echo "unknown check $$check"; exit 1;; \
 	  esac; \
 	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing"; exit 1; fi; \
@@ -237,9 +260,141 @@ checks-negative:
 	grep -q "^orientation u_head1 .*FAIL$$" build/checks/floorplan_bad.log
 	grep -q "^keep-out blockage .*FAIL$$" build/checks/floorplan_bad.log
 	grep -q "^keep-out contents .*FAIL$$" build/checks/floorplan_bad.log
+	grep -q "^pin side ahb_\* .*FAIL$$" build/checks/floorplan_bad.log
+	! $(PYTHON) scripts/check_floorplan.py attn_head --facts tests/cases/floorplan_bad_head.facts \
+		--final-facts tests/cases/floorplan_bad_head_final.facts --chains tests/cases/floorplan_bad_chains.txt > build/checks/floorplan_bad_head.log
+	grep -q "^utilization .*FAIL$$" build/checks/floorplan_bad_head.log
+	grep -q "^slvt share final .*FAIL$$" build/checks/floorplan_bad_head.log
 
 clean-head:
 	rm -rf $(HEAD)
 
 clean-engine:
 	rm -rf $(ENGINE)
+
+# HAND-OFF
+# Every level's views for chip integration go to build/handoff/LEVEL: GDS,
+# netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the
+# scan chains and the pin table. Each corner's Liberty and SPEF come from an
+# OpenROAD session of their own. The top's Liberty is gzipped, because each
+# corner is over 500 kB. handoff-views copies the small views (LEF, Liberty,
+# SDC) into the committed handoff/LEVEL.
+HANDOFF := build/handoff
+HANDOFF_COMMITTED := handoff
+HANDOFF_SOURCE ?= build
+HANDOFF_LEVELS := attn_head attn_engine attn_engine_eco
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+handoff_lib = $(if $(filter attn_head,$(1)),lib,lib.gz)
+handoff_block = $(patsubst %_eco,%,$(1))
+handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(call handoff_lib,$(1))) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+handoff_files = $(call handoff_views,$(1)) $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/$(1)_scan_chains.txt $(HANDOFF)/$(1)/pins.rst
+
+.PHONY: handoff handoff-views $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# One corner's session: $(call handoff_corner,level,corner). The top also
+# reads the partition's Liberty of that corner.
+define handoff_corner
+$(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).$(call handoff_lib,$(1)) $(if $(filter ss,$(2)),$(HANDOFF)/$(1)/$(1).lef) &: \
+		$(HANDOFF_SOURCE)/$(1)/final.odb $(HANDOFF_SOURCE)/$(1)/final.spef $(SDC_DIR)/$(1)_func.sdc flow/abstract.tcl $(COMMON) \
+		$(if $(filter attn_head,$(1)),,$(HANDOFF_SOURCE)/attn_head/attn_head_$(2).lib)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+	DESIGN=$(1) CORNERS=$(2) BUILD_ROOT=$(HANDOFF_SOURCE) PARTITION_ROOT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF)/$(1) \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF)/logs/$(1)_$(2).log flow/abstract.tcl
+	sed -i '1i /* Generated by make handoff from the routed database of $(1) and its SPEF (flow/abstract.tcl). */' $(HANDOFF)/$(1)/$(1)_$(2).lib
+	$(if $(filter lib.gz,$(call handoff_lib,$(1))),gzip -n -9 -f $(HANDOFF)/$(1)/$(1)_$(2).lib)
+	$(if $(filter ss,$(2)),sed -i '1i # Generated by make handoff from the routed database of $(1) (flow/abstract.tcl).' $(HANDOFF)/$(1)/$(1).lef)
+endef
+
+# Copies of the build and the constraints. An SDC that sources another of the
+# project's SDC files gets it inlined, so that each mode is one file.
+define handoff_level
+handoff-$(1): $(call handoff_files,$(1))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(corner))))
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE)/$(1)/final.gds
+	mkdir -p $(HANDOFF)/$(1)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SOURCE)/$(1)/final.v
+	mkdir -p $(HANDOFF)/$(1)
+	cp $$< $$@
+
+# Placement writes the chains under the block's name, which the ECO
+# revision shares with the base.
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF_SOURCE)/$(1)/final.odb
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(HANDOFF_SOURCE)/$(call handoff_block,$(1))/scan_chains.txt $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_DIR)/$(1)_%.sdc $(SDC_DIR)/$(call handoff_block,$(1))_%.sdc
+	mkdir -p $(HANDOFF)/$(1)
+	echo '# Generated by make handoff from $$<, with the project SDC files that it sources inlined.' > $$@
+	awk '/^source \[file join \[file dirname \[info script\]\] / { file = $$$$NF; sub(/\]$$$$/, "", file); \
+		while ((getline line < ("$(SDC_DIR)/" file)) > 0) print line; next } { print }' $$< >> $$@
+
+$(HANDOFF)/$(1)/pins.rst: $(HANDOFF_SOURCE)/$(1)/final.odb scripts/pin_table.tcl
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+	DB=$$< OUT=$$@ $(OPENROAD) -exit -no_init -no_splash -log $(HANDOFF)/logs/$(1)_pins.log scripts/pin_table.tcl
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+	for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF_COMMITTED)/$$level && \
+	  cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$${level}_*.lib* $(HANDOFF)/$$level/$${level}_*.sdc $(HANDOFF_COMMITTED)/$$level/ || exit 1; \
+	done
+
+# ECO REVISION
+# The I/O ECO is a script on the signed base database and the unchanged
+# partition. eco-trial takes it through global routing and reports each port
+# group's slack at the revision's budgets; the revision's own database is
+# then filled, reported and streamed by the base's steps.
+ECO := build/attn_engine_eco
+ECO_INPUTS := $(ENGINE)/final.odb $(HEAD_VIEWS) flow/io_eco.tcl flow/attn_engine_eco.tcl flow/attn_engine.tcl $(COMMON) \
+	$(SDC_DIR)/attn_engine_eco_func.sdc $(SDC_DIR)/attn_engine_func.sdc
+
+.PHONY: eco-trial eco-final eco-image eco-signoff eco-check checks-negative-eco
+
+eco-trial: $(ECO_INPUTS)
+	$(call stage,attn_engine_eco,io_eco_trial,io_eco,STEP=trial)
+
+eco-final: $(ECO)/final.gds $(ECO)/reports/final_func_ss_ff.rpt $(ECO)/reports/final_shift_ss_ff.rpt \
+	$(ECO)/reports/final_func_tt.rpt
+eco-image: $(ECO)/layout.png
+
+$(ECO)/eco.odb: $(ECO_INPUTS)
+	$(call stage,attn_engine_eco,io_eco,io_eco,STEP=final)
+
+$(ECO)/final.gds: $(ECO)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn_head.lef
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=attn_engine -rd def_file=$(ECO)/final.def -rd out_file=$@ \
+		-rd lef_files="$(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef $(HEAD)/attn_head.lef" \
+		-rd gds_files="$(CELL_GDS)" -rd block_gds="$(HEAD)/final.gds" > $(ECO)/stream.log
+	tail -n 1 $(ECO)/stream.log
+
+# The revision is signed after the base, whose sign-off gives the cell count
+# that the edit budget is taken against.
+eco-signoff: eco-final
+	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(MAKE) eco-check
+
+eco-check:
+	$(PYTHON) scripts/check_eco.py --db $(ECO)/final.odb --report build/signoff/attn_engine_eco/report.json \
+		--base-report build/signoff/attn_engine/report.json
+
+checks-negative: checks-negative-eco
+
+checks-negative-eco:
+	mkdir -p build/checks
+	! $(PYTHON) scripts/check_eco.py --facts tests/cases/eco_bad.facts --config tests/cases/eco_bad.toml \
+		--report tests/cases/eco_bad_report.json --base-report tests/cases/eco_base_report.json > build/checks/eco_bad.log
+	grep -q "^instance budget .*FAIL$$" build/checks/eco_bad.log
+	grep -q "^configuration s_axis_\* input_pct .*FAIL$$" build/checks/eco_bad.log
+	grep -q "^constraints m_axis_\* .*FAIL$$" build/checks/eco_bad.log
+	grep -q "^east pins .*FAIL$$" build/checks/eco_bad.log
+	grep -q "^east pin order .*FAIL$$" build/checks/eco_bad.log

@@ -5,6 +5,18 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
+# OUTPUT
+# The views go to the level's build folder, where the top's flow reads the
+# partition's. The hand-off names a folder of its own, so that the flow's
+# views keep their dates, and there each session also writes its corner's
+# SPEF.
+set handoff [info exists ::env(HANDOFF_DIR)]
+set view_dir $build_dir
+if {$handoff} {
+  set view_dir $::env(HANDOFF_DIR)
+  file mkdir $view_dir
+}
+
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # write_timing_model would count the driving cell of the clock port into
 # every arc, so the SDC is read with its port driver left out.
@@ -14,19 +26,20 @@ open_checkpoint [file join $build_dir final.odb] $sdc_file
 read_spef [file join $build_dir final.spef]
 
 # VIEWS
-# The model includes source latency, which belongs to the top.
+# The model includes source latency, which belongs to the level above.
 set_clock_latency -source 0 [all_clocks]
-set library [file join $build_dir ${design}_$corner.lib]
+set library [file join $view_dir ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner $library
 puts "wrote $library"
 
 # LEF VIEW
 if {$corner eq "ss"} {
   # write_abstract_lef -bloat_occupied_layers covers every layer that the
-  # partition uses and drops the M6 supply pins with it. The pins are put back
-  # from the database, and the M6 cover is cut around them by the layer's
-  # spacing, so that the top can drop its M7 vias on them.
-  set lef [file join $build_dir $design.lef]
+  # level uses and drops the supply pins with it (M6 in the partition, M9 at
+  # the top). The pins are put back from the database, and the cover of their
+  # layer is cut around them by its spacing, so that the level above can drop
+  # its vias on them.
+  set lef [file join $view_dir $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   set handle [open $lef]
   set text [read $handle]
@@ -90,4 +103,15 @@ if {$corner eq "ss"} {
   puts -nonewline $handle $text
   close $handle
   puts "wrote $lef"
+}
+
+# PARASITICS
+# Hand-off only. The kit has one set of extraction rules, so every corner's
+# SPEF comes from the same rules as final.spef.
+if {$handoff} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
+  set spef [file join $view_dir ${design}_$corner.spef]
+  write_spef $spef
+  puts "wrote $spef"
 }

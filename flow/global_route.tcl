@@ -35,7 +35,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose

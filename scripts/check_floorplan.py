@@ -12,7 +12,12 @@ from pathlib import Path
 # partition's target within 3 points, and the placed cell count to the plan
 # within 25%. The partition is read at global placement, where its target is
 # set and where CI stops. The top is read after legalization, because repair
-# buffers of global placement may still sit in the keep-out.
+# buffers of global placement may still sit in the keep-out. The SLVT share
+# is judged again on the final database, after the tree and timing repair.
+#
+# A pin group takes the first row whose pattern matches. Its span is the
+# whole edge, or the channel, where the pins stay in the mouth of the center
+# channel between the partition columns.
 UTILIZATION_TOLERANCE = 3.0
 CELL_TOLERANCE = 0.25
 SLVT_SHARE_MAX = 0.25
@@ -36,12 +41,13 @@ TARGETS = {
         "keepout": {"size": 14.0, "center_x": 0.40, "center_y": 0.55, "layers": ["M1", "M2", "M3", "M4"]},
         "channel_max": 10.0,
         "aspect": 1.2,
-        "pin_sides": [
-            (["s_axis_*"], "west"),
-            (["m_axis_*"], "north"),
-            (["ahb_*"], "south"),
-            (["core_clk", "fabric_clk", "core_rst_n"], "south"),
-            (["scan_en", "test_mode", "scan_in*", "scan_out*"], "south"),
+        "pins": [
+            (["m_axis_tready"], "north", "channel"),
+            (["s_axis_*"], "west", "edge"),
+            (["m_axis_*"], "north", "edge"),
+            (["ahb_*"], "south", "channel"),
+            (["core_clk", "fabric_clk", "core_rst_n"], "south", "channel"),
+            (["scan_en", "test_mode", "scan_in*", "scan_out*"], "south", "channel"),
         ],
     },
 }
@@ -187,7 +193,12 @@ def setting(facts, name):
 
 
 # CHECKS
-def check_level(level, facts, chains, results):
+def logic_cells(insts):
+    return {name: inst for name, inst in insts.items()
+            if inst["type"] != "BLOCK" and not inst["type"].startswith(PHYSICAL_TYPES)}
+
+
+def check_level(level, facts, final, chains, results):
     target = TARGETS[level]
     die = facts["die"]
     core = facts["core"]
@@ -199,7 +210,7 @@ def check_level(level, facts, chains, results):
 
     macros = {name: inst for name, inst in insts.items() if inst["type"] == "BLOCK"}
     cells = {name: inst for name, inst in insts.items() if inst["type"] != "BLOCK"}
-    logic = {name: inst for name, inst in cells.items() if not inst["type"].startswith(PHYSICAL_TYPES)}
+    logic = logic_cells(insts)
     unplaced = [name for name, inst in insts.items() if inst["status"] in ("NONE", "UNPLACED")]
     result("placement", f"{len(unplaced)} of {len(insts)} instances unplaced", not unplaced)
 
@@ -232,10 +243,14 @@ def check_level(level, facts, chains, results):
     deviation = count / target["cells"] - 1
     result("cells", f"{count} placed against {target['cells']} planned ({100 * deviation:+.1f}%, limit "
            f"+/-{100 * CELL_TOLERANCE:.0f}%)", abs(deviation) <= CELL_TOLERANCE)
-    slvt = sum(1 for inst in logic.values() if inst["master"].endswith("_SL"))
-    share = slvt / count if count else 1.0
-    result("slvt share", f"{slvt} of {count} cells ({100 * share:.1f}%, limit {100 * SLVT_SHARE_MAX:.0f}%)",
-           count > 0 and share <= SLVT_SHARE_MAX)
+    for name, instances in (("slvt share", logic), ("slvt share final", final)):
+        if instances is None:
+            results.append((name, "not counted, no final database given", "NOT RUN"))
+            continue
+        slvt = sum(1 for inst in instances.values() if inst["master"].endswith("_SL"))
+        share = slvt / len(instances) if instances else 1.0
+        result(name, f"{slvt} of {len(instances)} cells ({100 * share:.1f}%, limit {100 * SLVT_SHARE_MAX:.0f}%)",
+               bool(instances) and share <= SLVT_SHARE_MAX)
 
     # SCAN CHAINS
     counts = {}
@@ -289,18 +304,39 @@ def check_level(level, facts, chains, results):
                + ", ".join(f"{side} {number}" for side, number in sorted(sides.items())) + " (target south, the spine)",
                set(sides) == {"south"} and not unplaced_pins)
     else:
-        grouped = set()
-        for patterns, wanted in target["pin_sides"]:
-            members = [pin for pin in signal_pins if any(fnmatch(pin["name"], pattern) for pattern in patterns)]
-            grouped.update(pin["name"] for pin in members)
+        columns = {"west": [], "east": []}
+        for name in target["orientations"]:
+            if name in insts:
+                box = insts[name]["box"]
+                columns["west" if box[0] + box[2] < die[0] + die[2] else "east"].append(box)
+        if not columns["west"] or not columns["east"]:
+            raise CheckError("the partition columns are not placed, so the center channel is unknown")
+        channel = (max(box[2] for box in columns["west"]), min(box[0] for box in columns["east"]))
+        assigned = {}
+        for pin in signal_pins:
+            for index, (patterns, _, _) in enumerate(target["pins"]):
+                if any(fnmatch(pin["name"], pattern) for pattern in patterns):
+                    assigned.setdefault(index, []).append(pin)
+                    break
+        for index, (patterns, wanted, span) in enumerate(target["pins"]):
+            members = assigned.get(index, [])
             sides = {}
+            outside = []
             for pin in members:
                 side = "unplaced" if pin["box"] is None else side_of(pin["box"], die)
                 sides[side] = sides.get(side, 0) + 1
-            result(f"pin side {' '.join(patterns)}",
-                   f"{len(members)} pins: " + ", ".join(f"{side} {number}" for side, number in sorted(sides.items()))
-                   + f" (target {wanted})", bool(members) and set(sides) == {wanted})
-        strays = sorted({pin["name"] for pin in signal_pins} - grouped)
+                if span == "channel" and pin["box"] is not None and \
+                        (pin["box"][0] < channel[0] - SNAP or pin["box"][2] > channel[1] + SNAP):
+                    outside.append(pin["name"])
+            figure = f"{len(members)} pins" + "".join(f", {side} {number}" for side, number in sorted(sides.items()))
+            if span == "channel" and members:
+                figure += (f", {len(members) - len(outside)} within the channel mouth, x {channel[0]:.2f} to "
+                           f"{channel[1]:.2f} um" + (f" ({', '.join(outside[:3])} outside)" if outside else ""))
+            result(f"pin side {' '.join(patterns)}", figure + f" (target {wanted}" +
+                   (", center channel)" if span == "channel" else ")"),
+                   bool(members) and set(sides) == {wanted} and not outside)
+        grouped = {pin["name"] for group in assigned.values() for pin in group}
+        strays = sorted(pin["name"] for pin in signal_pins if pin["name"] not in grouped)
         result("pin side others", f"{len(strays)} ports in no interface" + (f" ({', '.join(strays[:4])})" if strays else ""),
                not strays)
 
@@ -375,31 +411,52 @@ def check_level(level, facts, chains, results):
 
 
 def main():
+    build_root = Path(os.environ.get("BUILD_ROOT", "build"))
     parser = argparse.ArgumentParser(description="Floorplan, scan and size targets of a placed level.")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--db", help="database (default global_place.odb of attn_head, placed.odb of attn_engine)")
+    parser.add_argument("--final", help="final database, for the SLVT share after timing repair")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL.tcl)")
-    parser.add_argument("--chains", help="chain file (default build/LEVEL/scan_chains.txt)")
+    parser.add_argument("--chains", help="chain file (default BUILD_ROOT/LEVEL/scan_chains.txt)")
     parser.add_argument("--facts", help="facts already dumped, instead of reading the database")
+    parser.add_argument("--final-facts", help="facts already dumped, instead of reading the final database")
+    parser.add_argument("--work", default="build/checks", help="folder for the dumped facts")
     arguments = parser.parse_args()
     level = arguments.level
+    settings = Path(arguments.settings or f"flow/{level}.tcl")
+    work = Path(arguments.work)
 
     if arguments.facts:
         facts_path = Path(arguments.facts)
         source = f"facts {facts_path}"
     else:
-        database = Path(arguments.db or f"build/{level}/{TARGETS[level]['database']}")
-        facts_path = Path(f"build/checks/floorplan_{level}.facts")
-        facts_path.parent.mkdir(parents=True, exist_ok=True)
-        dump_facts(database, Path(arguments.settings or f"flow/{level}.tcl"), facts_path)
+        database = Path(arguments.db or build_root / level / TARGETS[level]["database"])
+        facts_path = work / f"floorplan_{level}.facts"
+        work.mkdir(parents=True, exist_ok=True)
+        dump_facts(database, settings, facts_path)
         source = f"{database}"
     facts = read_facts(facts_path)
     if facts["level"] != level:
         raise CheckError(f"{source} holds {facts['level']}, not {level}")
-    chains = read_chains(Path(arguments.chains or f"build/{level}/scan_chains.txt"))
+
+    final = None
+    if arguments.final_facts or arguments.final:
+        if arguments.final_facts:
+            final_path = Path(arguments.final_facts)
+            source += f", final facts {final_path}"
+        else:
+            final_path = work / f"floorplan_{level}_final.facts"
+            work.mkdir(parents=True, exist_ok=True)
+            dump_facts(Path(arguments.final), settings, final_path)
+            source += f", final {arguments.final}"
+        final_facts = read_facts(final_path)
+        if final_facts["level"] != level:
+            raise CheckError(f"{final_path} holds {final_facts['level']}, not {level}")
+        final = logic_cells(final_facts["insts"])
+    chains = read_chains(Path(arguments.chains or build_root / level / "scan_chains.txt"))
 
     results = []
-    check_level(level, facts, chains, results)
+    check_level(level, facts, final, chains, results)
     print(f"floorplan {level}: {source}")
     width = max(len(name) for name, _, _ in results)
     for name, figure, verdict in results:
