@@ -190,3 +190,120 @@ none, and the test or run that covers it. Bench runs are those of
        rows. ``BIAS`` accesses get ERROR while a chunk is active, with
        ``STATUS.CHUNK_ACTIVE`` to poll.
      - Bench run ``regs``: scale writes during a chunk.
+
+First full pass
+---------------
+
+The first full pass (runs ``route2`` and ``route3``) was read against the
+requirements, and the findings below (FP-1 to FP-12) changed the floorplan,
+the constraints and the flow. The RTL stayed as frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - FP-1
+     - S
+     - The south ports reached the spine on about 95 um of unbuffered M7
+       over the south partitions: 106 pins over the 320 ps slew limit,
+       worst 847 ps on ``ahb_haddr[6]``.
+     - The bus, reset and test ports sit in the south mouth of the center
+       channel on M3, M5 and M7, each with a buffer beside its pin and
+       BUFx4 repeaters every 30 um up the channel (``flow/channel_ports.tcl``).
+       The channel stays 9.95 um wide and holds only those cells, its taps
+       and the clock trunks, in an exclusive region.
+     - ``electrical`` at the top's next sign-off (open, ``runs/route5.rst``); pin-side lines of
+       ``scripts/check_floorplan.py``.
+   * - FP-2
+     - S
+     - ``m_axis_tready`` had the same unbuffered M7 run over ``u_head1``.
+     - Its pin is in the north mouth of the channel, with the same chain
+       down to the spine.
+     - ``electrical`` at the top's next sign-off (open, ``runs/route5.rst``); the ECO trial (``runs/eco_trial.rst``).
+   * - FP-3
+     - S
+     - A scan path through a partition pin had half a period inside the
+       partition and the top's 40% in series: ``scan_out[7]`` missed by
+       30 ps, flat timing by 21.3 ps.
+     - Each partition chain starts and ends on a flop placed inside its pin
+       (``flow/scan_stitch.tcl``), and the partition's SDC and sign-off
+       budgets give its scan ports 75% outside in both modes. The partition
+       was hardened again.
+     - ``slack`` in run ``route4``; at the top, its next sign-off (open, ``runs/route5.rst``); flat timing.
+   * - FP-4
+     - S
+     - ``scan_en`` was held by case analysis in both modes, so its tree
+       was never timed.
+     - Shift mode times it as an input with the scan budget at both levels,
+       and hold repair frees it with a zero minimum delay.
+     - ``slack`` and ``electrical`` in shift mode, runs ``route4`` and
+       the top's next sign-off (open).
+   * - FP-5
+     - S
+     - Hold at five query-buffer inputs went from -0.8 ps at the tree to
+       -4.0 ps at sign-off, and the top needed 3,347 hold buffers.
+     - The SRAM clocks are tapped 40 ps ahead of the registers' mean, and
+       hold repair at the tree widens its margin at SRAM and partition
+       clock pins by the shift that ``scripts/hold_shift.tcl`` measured
+       (99th percentile 28 ps at SRAM inputs, 11 ps at partition inputs).
+     - ``slack`` hold at FF at the top's next sign-off (open, ``runs/route5.rst``); flat timing.
+   * - FP-6
+     - S
+     - The post-route ECO stage could only swap flavours: resizing with
+       reroute stopped in the router, and ``repair_timing`` crashed on the
+       extracted top.
+     - ``flow/eco.tcl`` edits from its own timing reports (``replace_cell``,
+       ``insert_buffer`` with delay cells), opens ``global_route
+       -start_incremental`` before any edit, which cures the crash, clears
+       the clock nets' non-default rules that stalled the router, and routes
+       the touched nets again.
+     - ``runs/eco_stage.rst`` (the partition of the first pass); run
+       ``route4`` passes through it unchanged.
+   * - FP-7
+     - S
+     - The output register sat 54 to 125 um from the east edge behind the
+       output buffer's halo.
+     - The output stage stands at the spine's east end under north pins 3
+       to 40 um from the east edge, and the ECO script is tried on the
+       base through global route at the ECO's budgets.
+     - ``runs/eco_trial.rst``.
+   * - FP-8
+     - S
+     - The signed partition was built by an older flow commit.
+     - The partition is rebuilt and signed with the committed flow.
+     - ``record`` in run ``route4``.
+   * - FP-9
+     - m
+     - Port-register skew was 72.2 ps against 53.6 ps, led by
+       ``head_rst_n[*]``.
+     - Port registers more than 40 ps from their mean after the tree get a
+       tap of their own where it brings them nearer; ``scripts/clock_report.tcl``
+       reports skew and insertion per clock and level, flat too.
+     - ``clocks`` at the top's next sign-off (open, ``runs/route5.rst``); the clock report.
+   * - FP-10
+     - m
+     - The top read 2.26% of drop against 2.2%, and the pending row
+       claimed the partition's own drop was in it.
+     - The ``ir`` report draws each partition's whole current at one node
+       at its center, so the top's figure is the top grid only. M7 straps
+       at 7.2 um instead of 10.8 um over the partitions read 1.77% on a
+       trial of the new grid.
+     - ``ir`` at the top's next sign-off (open, ``runs/route5.rst``).
+   * - FP-11
+     - m
+     - Flat timing counted reset endpoints that the SDC bounds on purpose
+       as unconstrained.
+     - It classes them as the SDC does and still fails on a real
+       unconstrained endpoint.
+     - ``tests/cases/flat_timing_unbounded_reset.patch``.
+   * - FP-12
+     - m
+     - The README gave the cell ceiling as 1.5 times the plan.
+     - The ceiling is twice the plan, and the plan's size is the measured
+       one with ``LANES`` = 16.
+     - README targets table.

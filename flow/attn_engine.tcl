@@ -118,7 +118,7 @@ set macro_connections {
 # inputs and 7 at other flop inputs.
 set cts_buffer BUFx12_ASAP7_75t_L
 set sram_clock_advance 40               ;# ps
-set port_register_tolerance 25          ;# ps from the mean latency
+set port_register_tolerance 40          ;# ps from the mean latency
 set setup_margin 10                     ;# ps
 set hold_buffer_percent 40              ;# of the instances, for hold repair
 set hold_margin 9                       ;# ps
@@ -137,7 +137,9 @@ set clock_layers M4-M7
 # to detailed routing with that overflow, and the detailed router must end
 # with no violation.
 set straight_port_nets {
-  {m_axis_t*} top
+  m_axis_tvalid  top
+  m_axis_tdata*  top
+  m_axis_tlast   top
 }                                       ;# port pattern, edge: guides straight across the partition on M7
 set congestion_iterations 30
 set allow_congestion 1

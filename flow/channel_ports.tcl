@@ -137,6 +137,8 @@ proc channel_ports {patterns edge master_name spacing} {
   }
 
   set count 0
+  set held_nets {}
+  set held_cells {}
   foreach entry $ports {
     set term [lindex $entry 1]
     set name [string map {[ _ ] _} [$term getName]]
@@ -213,14 +215,22 @@ proc channel_ports {patterns edge master_name spacing} {
     # and the nets between them are dont_touch. The last cell, at the
     # spine's edge, is left to repair and legalization, which take it into
     # the spine.
-    set_dont_touch [get_nets [[$term getNet] getName]]
+    lappend held_nets [[$term getNet] getName]
     foreach inst [lrange $chain 0 end-1] {
       set net [expr {[$term getIoType] eq "INPUT" ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet]}]
-      set_dont_touch [get_nets [$net getName]]
-      set_dont_touch [get_cells [$inst getName]]
+      lappend held_nets [$net getName]
+      lappend held_cells [$inst getName]
     }
     [lindex $chain end] setPlacementStatus PLACED
     incr count
+  }
+  # Supplies are joined first, since global_connect skips dont_touch cells.
+  global_connect
+  foreach name $held_nets {
+    set_dont_touch [get_nets $name]
+  }
+  foreach name $held_cells {
+    set_dont_touch [get_cells $name]
   }
   puts [format "channel ports, %s: %d ports, %d cells each at %s" $edge $count [llength $levels] \
     [join [lmap y $levels {format %.1f [expr {$y / double($dbu)}]}] " "]]

@@ -197,11 +197,11 @@ if {[llength $taps] > 0} {
 detailed_placement
 
 # PORT REGISTERS
-# Registers on port paths must stay near the mean latency of their clock,
-# since the port budgets count from it. Any that the tree left further off
-# than port_register_tolerance gets a buffer of its own beside it, fed from
-# the net of its own gating branch whose arrival best gives it the mean, as
-# the macros are. The branch is found by walking up from its leaf through
+# Registers on port paths must stay near their mean latency, since the port
+# budgets count from it. Any that the tree left further off than
+# port_register_tolerance gets a buffer of its own beside it, fed from the
+# net of its own gating branch whose arrival best gives it the mean, as the
+# macros are, and keeps it only if that brings it nearer. The branch is found by walking up from its leaf through
 # clock buffers and inverters to a clock gate or the port.
 proc branch_root {net} {
   while {1} {
@@ -252,23 +252,36 @@ proc port_registers {} {
 if {[info exists port_register_tolerance]} {
   unset_case_analysis [get_ports scan_en]
   set port_taps {}
-  set checked 0
+  set candidates {}
+  set port_sum {}
+  set port_count {}
   foreach cell [port_registers] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} {
       continue
     }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    incr checked
     set clock [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
-    if {[llength $clock] != 1 || ![dict exists $register_latency $clock]} {
+    if {[llength $clock] != 1} {
       continue
     }
-    set target [dict get $register_latency $clock]
     set arrival [pin_arrival $iterm]
+    lappend candidates $inst $iterm $clock $arrival
+    dict set port_sum $clock [expr {[dict exists $port_sum $clock] ? [dict get $port_sum $clock] + $arrival : $arrival}]
+    dict incr port_count $clock
+  }
+  # The port budgets count from the port registers' own mean arrival.
+  set port_mean {}
+  dict for {clock count} $port_count {
+    dict set port_mean $clock [expr {[dict get $port_sum $clock] / $count}]
+  }
+  puts "port register mean latency at SS: $port_mean ps"
+  set checked [expr {[llength $candidates] / 4}]
+  foreach {inst iterm clock arrival} $candidates {
+    set target [dict get $port_mean $clock]
     if {abs($arrival - $target) <= $port_register_tolerance} {
       continue
     }
@@ -276,6 +289,7 @@ if {[info exists port_register_tolerance]} {
     set box [$inst getBBox]
     set x [expr {max([$core xMin], min([$box xMax], [$core xMax] - [$buffer_master getWidth]))}]
     set y [$box yMin]
+    set leaf [$iterm getNet]
     $iterm disconnect
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$index]
     $buffer setLocation $x $y
@@ -285,11 +299,11 @@ if {[info exists port_register_tolerance]} {
     [$buffer findITerm A] connect [best_tap $nets $x $y $target]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend port_taps $iterm $buffer $nets $target $arrival
+    lappend port_taps $iterm $buffer $nets $target $arrival $leaf
     incr index
   }
   estimate_parasitics -placement
-  foreach {iterm buffer nets target arrival} $port_taps {
+  foreach {iterm buffer nets target arrival leaf} $port_taps {
     set input [$buffer findITerm A]
     set tap_driver [[$input getNet] getFirstOutput]
     if {$tap_driver eq "NULL"} {
@@ -301,11 +315,27 @@ if {[info exists port_register_tolerance]} {
     $input connect [best_tap $nets $x $y [expr {$target - $stage}]]
   }
   estimate_parasitics -placement
-  puts "port registers: $checked checked, [expr {[llength $port_taps] / 5}] beyond $port_register_tolerance ps of the mean given a buffer of their own"
-  foreach {iterm buffer nets target arrival} $port_taps {
-    puts [format "%s from %s: %.1f ps at SS, was %.1f, target %.1f ps" [[$iterm getInst] getName] \
-      [[[$buffer findITerm A] getNet] getName] [pin_arrival $iterm] $arrival $target]
+
+  # A tap that does not bring its register nearer to the mean is taken out.
+  set kept 0
+  foreach {iterm buffer nets target arrival leaf} $port_taps {
+    set now [pin_arrival $iterm]
+    set name [[$iterm getInst] getName]
+    if {abs($now - $target) < abs($arrival - $target)} {
+      puts [format "%s from %s: %.1f ps at SS, was %.1f, target %.1f ps" $name \
+        [[[$buffer findITerm A] getNet] getName] $now $arrival $target]
+      incr kept
+    } else {
+      set tap_net [$iterm getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $tap_net
+      $iterm connect $leaf
+      puts [format "%s: left on its leaf, a tap gave %.1f ps against %.1f" $name $now $arrival]
+    }
   }
+  estimate_parasitics -placement
+  puts "port registers: $checked checked, $kept of [expr {[llength $port_taps] / 6}] beyond $port_register_tolerance ps of the mean kept a buffer of their own"
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
 }

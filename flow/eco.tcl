@@ -1,163 +1,462 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] straight_guides.tcl]
 
-# TIMING ECO ON THE ROUTED DATABASE
-# Timing is read on the routed wires' extracted parasitics, both corners.
-# Where setup or hold still misses, cells change threshold flavour in place
-# (see REPAIR IN PLACE), and timing is read again. Where nothing misses, the
-# routed database passes through unchanged.
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set ::clock_tree_built 1
+set stage_start [clock seconds]
 open_checkpoint [file join $build_dir routed.odb] $sdc_file
 set block [ord::get_db_block]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# Parasitics are extracted from the routed database in a session of its
-# own, because extraction drops the router's patches from the database it
-# runs in, and written as SPEF, which is read for each corner, as the final
-# report reads it. Threshold flavour swaps below keep every pin and wire, so
-# the same SPEF serves after them.
-set spef [file join $build_dir eco.spef]
-set extract_script [file join $build_dir eco_extract.tcl]
-set handle [open $extract_script w]
-puts $handle "read_db [file join $build_dir routed.odb]"
-puts $handle "define_process_corner -ext_model_index 0 X"
-puts $handle "extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]"
-puts $handle "write_spef $spef"
-close $handle
-file delete $spef
-exec openroad -exit -no_init -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}] \
-  -log [file join $build_dir eco_extract.log] $extract_script >@ stdout 2>@ stderr
-if {![file exists $spef]} {
-  error "extraction wrote no $spef"
-}
-proc extract {} {
-  global spef corners
+# PARASITICS
+# Extraction drops the router's patches from the database that it runs in,
+# so every database is extracted by an openroad session of its own, and the
+# SPEF is read for each corner, as sign-off reads it.
+proc extract {checkpoint name} {
+  global build_dir kit_dir corners threads
+  set spef [file join $build_dir $name.spef]
+  set script [file join $build_dir ${name}_extract.tcl]
+  set handle [open $script w]
+  puts $handle "read_db $checkpoint"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]"
+  puts $handle "write_spef $spef"
+  close $handle
+  file delete $spef
+  exec openroad -exit -no_init -no_splash -threads $threads \
+    -log [file join $build_dir ${name}_extract.log] $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: extraction wrote no $spef"
+  }
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
 }
 
-proc report_slack {label} {
-  global corners
-  set misses 0
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
-    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
-      $setup [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      $hold [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-    if {$setup < 0 || $hold < 0} {
-      set misses 1
-    }
-  }
-  return $misses
-}
-
-extract
+# MISSES
 # Misses are judged as sign-off's modes see them: the scan enable held at 0
 # (functional paths into D) and at 1 (shift paths into SI). With the enable
 # free, OpenSTA times both inputs of every scan flop against each other's
 # case, which reports hold misses that neither mode has.
-set misses 0
-foreach {value name} {0 functional 1 shift} {
-  set_case_analysis $value [get_ports scan_en]
-  set misses [expr {[report_slack "routed, extracted, scan enable $value"] || $misses}]
-  report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format summary \
-    > [file join $report_dir eco_before_${name}_setup_ss.rpt]
-  report_checks -path_delay min -scenes ff -group_path_count 30 -sort_by_slack -format summary \
-    > [file join $report_dir eco_before_${name}_hold_ff.rpt]
+proc report_slack {label} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
 }
-set_case_analysis 0 [get_ports scan_en]
 
-if {!$misses} {
-  puts "eco: no timing miss in either case of the scan enable, the routed database is kept"
-  write_db [file join $build_dir eco.odb]
+# Endpoints and slack from a report_checks -format end file. A line that
+# is neither a heading nor an endpoint stops the stage, so that a changed
+# report can't pass as one without misses.
+proc read_endpoints {report} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set endpoints {}
+  foreach line $lines {
+    if {[string trim $line] in {"" "No paths found."} || [string match {\[WARNING*} $line] || [regexp {^-+$} $line]
+        || [regexp {^\s*(Endpoint|Delay|Required)\M} $line] || [regexp {^(min|max)_delay/(hold|setup) group \S+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\(([^)]*)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\((VIOLATED|MET)\))?$} $line \
+          -> endpoint cell required actual slack]} {
+      error "eco: unparsed line in $report: $line"
+    }
+    lappend endpoints $endpoint $cell $slack
+  }
+  return $endpoints
+}
+
+# Sign-off's functional mode holds the scan enable at 0, and its shift mode
+# times it as an input. The three states are 0, 1 (shift paths into SI) and
+# free, with the enable's own hold paths into SE and the clock gates.
+proc set_scan_state {value} {
+  if {$value eq "free"} {
+    free_scan_enable
+  } else {
+    set_case_analysis $value [get_ports scan_en]
+  }
+}
+
+proc find_misses {label} {
+  global corners report_dir eco_setup_margin eco_hold_margin
+  set misses {}
+  foreach value {0 1 free} {
+    set_scan_state $value
+    report_slack "$label, scan enable $value"
+    foreach corner $corners {
+      foreach {delay margin} [list max $eco_setup_margin min $eco_hold_margin] {
+        set report [file join $report_dir eco_${label}_scan_en_${value}_${delay}_$corner.rpt]
+        report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+          -slack_max $margin -format end > $report
+        foreach {endpoint cell slack} [read_endpoints $report] {
+          if {$slack < $margin} {
+            lappend misses [list $value $corner $delay $endpoint $cell $slack]
+          }
+        }
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [llength [lsearch -all -index 2 $misses max]]
+  puts "eco: $label, [expr {[llength $misses] - $setup}] hold and $setup setup endpoints under the margins\
+    ($eco_hold_margin ps, $eco_setup_margin ps)"
+  return $misses
+}
+
+proc db_iterm {pin} {
+  if {![string match */* [get_full_name $pin]]} {
+    return NULL
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc pin_slack {pin delay corner} {
+  set path [find_timing_paths -to $pin -path_delay $delay -scenes $corner]
+  if {[llength $path] == 0} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# CELL CHOICES
+# A standard cell may take any size of its own family and pins that the flow
+# allows, and any threshold flavour of its own size.
+set families {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(.+?)(x[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size flavor]} {
+      set pins [lsort [lmap term [$master getMTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}}]]
+      dict lappend families [list $family $pins] [list [$master getName] $size]
+    }
+  }
+}
+
+proc allowed {name} {
+  global dont_use_cells
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc alternatives {name} {
+  global families
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [$master getType] ne "CORE"
+      || ![regexp {^(.+?)(x[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} $name -> family size flavor]} {
+    return {}
+  }
+  set pins [lsort [lmap term [$master getMTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : [$term getName]}}]]
+  set result {}
+  foreach entry [dict get $families [list $family $pins]] {
+    lassign $entry other other_size
+    if {$other ne $name && ($other_size eq $size || [allowed $other])} {
+      lappend result $other
+    }
+  }
+  return $result
+}
+
+# SETUP
+# Each failing path is walked from its end, and every standard cell that
+# drives it tries each of its alternatives. The one that gives the endpoint
+# the most slack is kept, provided that the corner's total negative slack and
+# the worst hold slack don't get worse, until the endpoint meets the margin
+# or no alternative helps.
+proc repair_setup {pin corner} {
+  global block eco_setup_margin eco_hold_margin corners
+  for {set pass 0} {$pass < 20} {incr pass} {
+    # A path found here is freed by the next timing query, which crashed a
+    # later get_property on it, so its pins are taken at once.
+    set path [find_timing_paths -to $pin -path_delay max -scenes $corner]
+    set slack [get_property $path slack]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] eq "output" && [db_iterm $driver] ne "NULL"} {
+        set drivers [linsert $drivers 0 $driver]
+      }
+    }
+    if {$slack >= $eco_setup_margin} {
+      return 1
+    }
+    set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
+    set hold {}
+    foreach scene $corners {
+      lappend hold [expr {min([sta::worst_slack_scene [sta::find_scene $scene] min], 1e-12 * $eco_hold_margin)}]
+    }
+    set best_slack $slack
+    set best {}
+    foreach driver $drivers {
+      set cell [get_cells -of_objects $driver]
+      set current [get_property $cell ref_name]
+      foreach other [alternatives $current] {
+        replace_cell $cell $other
+        set other_slack [pin_slack $pin max $corner]
+        set kept [expr {$other_slack > $best_slack + 0.5
+          && [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] >= $tns}]
+        foreach scene $corners limit $hold {
+          if {[sta::worst_slack_scene [sta::find_scene $scene] min] < $limit} {
+            set kept 0
+          }
+        }
+        if {$kept} {
+          set best_slack $other_slack
+          set best [list $cell $other]
+        }
+        replace_cell $cell $current
+      }
+    }
+    if {$best eq ""} {
+      return 0
+    }
+    replace_cell {*}$best
+  }
+  return 0
+}
+
+# HOLD
+# A delay cell goes in front of the failing input, the smallest of the
+# kit's four that brings the input to the margin while the setup of the
+# paths into it keeps its own. The flow bars these cells elsewhere.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
+
+proc repair_hold {pin corner} {
+  global block delay_cells eco_hold_margin eco_setup_margin corners
+  if {[pin_slack $pin min $corner] >= $eco_hold_margin} {
+    return 1
+  }
+  set endpoint [get_full_name $pin]
+  set setup {}
+  foreach scene $corners {
+    lappend setup [expr {min([pin_slack $pin max $scene], $eco_setup_margin)}]
+  }
+  set box [[db_iterm $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -location [list $x $y] \
+    -buffer_name eco_hold -net_name eco_hold]
+  set kept ""
+  foreach cell $delay_cells {
+    replace_cell $buffer $cell
+    set fits 1
+    foreach scene $corners limit $setup {
+      if {[pin_slack $pin max $scene] < $limit} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      break
+    }
+    set kept $cell
+    if {[pin_slack $pin min $corner] >= $eco_hold_margin} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    error "eco: a delay cell at $endpoint misses its setup, so its hold can't be repaired"
+  }
+  replace_cell $buffer $kept
+  return [expr {[pin_slack $pin min $corner] >= $eco_hold_margin}]
+}
+
+# ROUNDS
+# Each round reads the misses from the last extraction, makes its edits,
+# legalizes only the new and changed cells, routes the nets of every changed
+# cell again and extracts the result. The stage stops with an error on a
+# miss that it can't trace to a cell or can't repair, and when misses remain
+# after the last round.
+extract [file join $build_dir routed.odb] eco_before
+set misses [find_misses before]
+if {[llength $misses] == 0} {
+  puts "eco: no endpoint under the margins, the routed database passes unchanged"
+  file copy -force [file join $build_dir routed.odb] [file join $build_dir eco.odb]
   exit
 }
 
-# REPAIR IN PLACE
-# Only swaps between threshold flavours of one cell are made, which keep
-# every pin where it is, so no wire changes. A repair that moves or adds
-# cells needs the nets rerouted, and on the top that stopped in the router
-# (checkConnectivity break on net ahb_haddr[2], after the incremental global
-# route rebuilt guides over the partitions), so it is not used.
-# Setup misses are reported, not repaired: repair_timing, even limited to
-# flavour swaps, stopped with a segmentation fault on the extracted routed
-# top (signal 11 in its first pass).
+set round 0
+while {[llength $misses] > 0} {
+  incr round
+  if {$round > $eco_rounds} {
+    error "eco: [llength $misses] endpoints still under the margins after $eco_rounds rounds"
+  }
+  set round_start [clock seconds]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-# Hold: the cell that drives each failing input takes the next slower
-# flavour (SLVT to LVT, LVT to RVT), where the setup of the paths through it
-# keeps its margin.
-proc slower_master {name} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[string match *_ASAP7_75t$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
+  # An edit on a routed database read in this session crashed the global
+  # router's callback (signal 11 in addDirtyNet) unless the incremental
+  # route was started first.
+  global_route -start_incremental
+
+  # Edits, setup first
+  set untraced {}
+  set unrepaired {}
+  set short 0
+  foreach miss [lsort -index 2 -decreasing $misses] {
+    lassign $miss value corner delay endpoint cell slack
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] != 1 && $delay eq "max"} {
+      set pin [get_ports -quiet $endpoint]
+    }
+    if {[llength $pin] != 1} {
+      lappend untraced "$endpoint ($cell, $delay, $corner, scan enable $value, $slack ps)"
+      continue
+    }
+    set_scan_state $value
+    if {$delay eq "min"} {
+      if {![repair_hold $pin $corner]} {
+        incr short
+      }
+    } elseif {![repair_setup $pin $corner]} {
+      lappend unrepaired "$endpoint ($delay, $corner, scan enable $value, $slack ps)"
     }
   }
-  return ""
-}
-set swaps 0
-set unresolved 0
-set kept 0
-foreach value {0 1} {
-  set_case_analysis $value [get_ports scan_en]
-  set hold_report [file join $report_dir eco_hold_scan_en_$value.rpt]
-  report_checks -path_delay min -scenes ff -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 \
-    -format end > $hold_report
-  set handle [open $hold_report]
-  set lines [split [read $handle] \n]
-  close $handle
-  foreach line $lines {
-    if {![string match "*(VIOLATED)" $line]} {
-      continue
-    }
-    set pins [get_pins -quiet [lindex $line 0]]
-    if {[llength $pins] != 1} {
-      incr unresolved
-      continue
-    }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pins]]]
-    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$driver eq "NULL"} {
-      incr unresolved
-      continue
-    }
-    set inst [$driver getInst]
-    set slower [slower_master [[$inst getMaster] getName]]
-    set master [expr {$slower eq "" ? "NULL" : [[ord::get_db] findMaster $slower]}]
-    if {$master eq "NULL"} {
-      incr kept
-      puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no slower flavour"
-      continue
-    }
-    set old [[$inst getMaster] getName]
-    set before [sta::worst_slack_scene [sta::find_scene ss] max]
-    $inst swapMaster $master
-    set after [sta::worst_slack_scene [sta::find_scene ss] max]
-    if {$after < min($before, 0.0)} {
-      $inst swapMaster [[ord::get_db] findMaster $old]
-      incr kept
-      puts "eco: [$inst getName] kept as $old, since $slower made setup worse"
-      continue
-    }
-    incr swaps
+  set_case_analysis 0 [get_ports scan_en]
+  if {[llength $untraced] > 0} {
+    error "eco: [llength $untraced] endpoints are not cell pins and can't be traced:\n[join $untraced \n]"
   }
-}
-set_case_analysis 0 [get_ports scan_en]
-puts "eco: $swaps cells swapped to a slower flavour for hold, $kept drivers with no slower flavour or whose swap hurt setup, $unresolved endpoints whose driver was not found"
-if {$unresolved > 0} {
-  error "eco: $unresolved hold endpoints could not be traced to their driver"
+  if {[llength $unrepaired] > 0} {
+    error "eco: no edit brings these endpoints to the margin:\n[join $unrepaired \n]"
+  }
+
+  # Legalization of new and changed cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Changed cells and their nets
+  set added {}
+  set resized {}
+  set moved 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      dict incr added $master
+    } else {
+      lassign [dict get $before $name] old location
+      if {$old eq $master && $location eq [$inst getLocation]} {
+        continue
+      }
+      if {$old ne $master} {
+        dict incr resized "$old $master"
+      } else {
+        incr moved
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: round $round, $short hold endpoints left short of the margin for the next round"
+  dict for {master count} $added {
+    puts "eco: round $round, added $count $master"
+  }
+  dict for {change count} $resized {
+    puts "eco: round $round, changed $count [lindex $change 0] to [lindex $change 1]"
+  }
+  puts "eco: round $round, $moved unchanged cells moved by legalization, [dict size $nets] nets to route again"
+
+  # ROUTING OF THE CHANGED NETS
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set congestion_options {}
+  if {$allow_congestion} {
+    set congestion_options -allow_congestion
+  }
+  global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$round.rpt] {*}$congestion_options
+  foreach {pattern edge} $straight_port_nets {
+    straighten_port_guides $pattern $edge
+  }
+
+  # Run again on a routed database read from disk, the router reported
+  # about 120 spacing violations between the clock tree's nets, which carry
+  # a non-default rule, and the rails on M1 and M2, on wires that it hadn't
+  # touched, and couldn't clear them. The rule is taken off so that the
+  # router judges those wires by the kit's own spacing, as sign-off does.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # The router can stop on a pin with no access point (DRT-1231) on a net
+  # that the edits didn't touch. That net's wires are destroyed too and the
+  # router runs again, a few times at most.
+  set drc_report [file join $report_dir eco_route_drc_$round.rpt]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set net NULL
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> name]} {
+      set iterm [$block findITerm $name]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$attempt >= 4 || $net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: detailed route stopped: $message"
+    }
+    puts "eco: net [$net getName] loses its wires after DRT-1231 on $name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "eco: round $round, router violations: $markers"
+  if {$markers > 0} {
+    error "eco: the router left $markers violations in round $round"
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after round $round"
+  }
+
+  set checkpoint [file join $build_dir eco_round_$round.odb]
+  write_db $checkpoint
+  extract $checkpoint eco_round_$round
+  set misses [find_misses after_round_$round]
+  puts "eco: round $round took [expr {[clock seconds] - $round_start}] s"
 }
 
-extract
-foreach value {1 0} {
-  set_case_analysis $value [get_ports scan_en]
-  report_slack "after the ECO, extracted, scan enable $value"
-}
 report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format summary \
   > [file join $report_dir eco_after_setup_ss.rpt]
 report_checks -path_delay min -scenes ff -group_path_count 30 -sort_by_slack -format summary \
   > [file join $report_dir eco_after_hold_ff.rpt]
 report_design_area
-write_db [file join $build_dir eco.odb]
+file rename -force $checkpoint [file join $build_dir eco.odb]
+puts "eco: $round rounds, [expr {[clock seconds] - $stage_start}] s"

@@ -30,6 +30,21 @@ report_slack "global route"
 
 # TIMING REPAIR
 # Repair on route estimates, then route the nets that it touched again.
+# The port nets that cross a partition are held out: the global router
+# detours them, since it gives M7 no capacity there, and they get straight
+# guides below, so repair would buffer a route that is never built, over
+# rows that the partition lacks.
+set held_nets {}
+foreach {pattern edge} $straight_port_nets {
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$term getName]] && [$term getNet] ne "NULL" && ![[$term getNet] isDoNotTouch]} {
+      lappend held_nets [$term getNet]
+    }
+  }
+}
+foreach net $held_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
 free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -42,6 +57,9 @@ if {[info exists legalize_displacement]} {
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
 set_case_analysis 0 [get_ports scan_en]
+foreach net $held_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 check_placement -verbose
 global_connect
 

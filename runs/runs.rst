@@ -71,3 +71,21 @@ Runs that decided something have a record of their own beside this table.
      - 3,158 at global route (the router's M7 model over the partitions; straight guides replace it for the north outputs)
      - 0 router, 0 deck (75,841 stock markers)
      - 3,109 own cells (20,222 placed cells)
+   * - ``route4``
+     - attn_head
+     - routed, GDS, sign-off (SIGNOFF PASS)
+     - +18.8 (sign-off, SS, extracted)
+     - 0
+     - +15.5 (sign-off, FF, extracted)
+     - 0
+     - 0 router
+     - 4,962 (34,958 placed cells)
+   * - ``trial5``
+     - attn_engine
+     - clock tree; global route stopped (see ``runs/route5.rst``)
+     - +14.5 (tree, SS, estimates)
+     - 0
+     - +7.7 (tree, FF, estimates)
+     - 3,122 at global route
+     - not routed
+     - 16,289 own cells at placement
