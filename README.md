@@ -17,67 +17,67 @@ review and the tests that cover them are in
 
 ## Targets and results
 
-Figures of `attn_head` come from its sign-off run `route2`
-(`runs/route2.rst`), and those of `attn_engine` from its sign-off run
-`route3` (`runs/route3.rst`). The RTL is that of commit d233155. The
-partition's database was built by the flow of commit 677d0d0; the top's by
-that of commit e26616e. The flow commits between them leave the
-partition's own flow unchanged but for hold repair after its clock tree,
-which may now use the kit's delay cells, so a rebuild from a clean checkout
-can differ there from the signed partition.
+Figures of `attn_head` come from its sign-off run `route4` (`runs/route4.rst`),
+built by the flow of commit 8726c0b. The top, `attn_engine`, has not been
+routed on its new floorplan: its last routed database is the first pass's
+`route3` (`runs/route3.rst`, flow of commit e26616e, on the earlier
+partition), and the figures of the new floorplan go as far as the clock tree
+of trial `trial5` (`runs/route5.rst`). The RTL is that of commit d233155.
 
-| Target | Limit | `attn_head` | `attn_engine` |
+| Target | Limit | `attn_head` (`route4`) | `attn_engine` |
 |---|---|---|---|
-| Clock, core_clk | 1071.8 ps | setup +42.3 ps at SS, hold +7.9 ps at FF, extracted | setup -30.0 ps at SS (three scan_out ports), hold -4.0 ps at FF (five SRAM data inputs), extracted; internal paths and the shift mode's setup met (+52.3 ps) |
+| Clock, core_clk | 1071.8 ps | setup +18.8 ps at SS, hold +15.5 ps at FF, extracted; shift setup +753.3 ps | `route3`: setup -30.0 ps at SS (scan_out ports), hold -4.0 ps at FF; `trial5` after the tree's repair, on estimates: setup +14.5 ps, hold +7.7 ps |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan) | 26,000 and 15,000 | 29,808 synthesized, 37,391 placed | 14,577 synthesized, 20,222 placed after the tree and 3,347 hold buffers |
-| Cells (locked ceiling, 1.5x) | 52,000 and 30,000 | passes `size` | passes `size` |
-| Utilization at global placement | 52% | 52.0% | 27.2% of the spine |
-| SLVT share | 25% of cells | 0% | 157 of 20,222 cells (0.8%) |
-| Static IR drop | 0.8% and 2.2% | 0.48% | 2.26% (misses, pending) |
-| Power on the workload | none | 31.0 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW, 138.8 mW of it in the SRAMs and the four partitions' own runs |
-| Line and branch coverage | 90% | 99.0% and 97.8% | 99.8% and 99.5% |
-| Mutants caught | 85% and 70% | 90% and 90% | 97% and 75% |
-| DRC, LVS | no marker beyond stock | pass, pass | pass (0 beyond 75,841 stock markers, on 162 of 806 windows), pass |
-| Scan shift (own check) | every chain | 4 chains pass | 21 chains pass |
-| Flat timing (own check) | met | see `attn_engine` | fails: func setup -21.3 ps at SS (a scan path into `u_head2`'s first scan flop, which the hierarchical view keeps inside the partition's port budget), hold -4.0 ps at FF (the SRAM inputs that sign-off also finds); 1 (func) and 8 (shift) reset-path endpoints counted as unconstrained |
+| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 34,958 placed | 14,577 synthesized; `trial5` 16,289 at placement, 2,113 hold buffers at the tree (3,347 in `route3`) |
+| Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` (`route3`) |
+| Die area (goal) | 13,700 and 76,500 um2 | 13,558.7 um2 | 75,729 um2 (301.27 x 251.37 um) |
+| Utilization at global placement (project's definition) | 52% | 52.0% | 30.0% of the spine (`trial5`) |
+| SLVT share (`scripts/check_floorplan.py`) | 25% of cells | 0% at placement | 0% at placement (`trial5`); 0.8% in `route3` |
+| Port-register skew | 5% of the period (53.6 ps) | 23.2 ps | 72.2 ps in `route3` (pending) |
+| Static IR drop | 0.8% and 2.2% | 0.40% | 2.26% in `route3` (pending); 1.77% in a trial of the new grid |
+| Power on the workload | none | 30.9 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW (`route3`) |
+| DRC, LVS | no marker beyond stock | pass, pass | pass, pass (`route3`) |
+| Scan shift (own check) | every chain | 4 chains pass (`route2`; not rerun on `route4`) | 21 chains pass (`route3`) |
+| Flat timing (own check) | met | see `attn_engine` | not run on the new floorplan; fails on `route3` (-21.3 ps at SS, -4.0 ps at FF) |
 
+Insertion delay and skew per clock and level come from
+`scripts/clock_report.tcl`; on `route2` and `route3` the partition's flops
+arrive about 50 ps after the top's own at SS, which only flat timing sees.
 SRAM timing rests on typical-only views with a 10% derate, so every timing
 figure through an SRAM is an estimate.
 
 ## Status
 
-The specification, reference model, RTL, testbench, constraints and the
-flow to GDS exist for both levels, and CI is green. The RTL is frozen from
-commit d233155: a change now needs a reason from a report, a review or a
-failing test. The die is 301.27 x 251.37 um (75,730 um2), as the utilization
-rule and the spine give for the current synthesis.
-
 - `attn_head` is signed off: `signoff run signoff/attn_head.toml` gives
-  SIGNOFF PASS (27 checks passed, the rest not applicable). Its `rtl`
-  failure of the first route was a naming fault of synthesis, which merged
-  the score array's sixteen products into two wide words; synthesis now maps
-  each array element to flops of its own.
-- `attn_engine` is routed to GDS with 0 router violations, and
-  `signoff run signoff/attn_engine.toml --record` gives SIGNOFF OPEN: 25
-  checks pass (DRC, LVS, routing, crossings, rtl, equiv, gatesim, levels,
-  power among them), and four are open on `signoff/pending`, each with its
-  figure and cause: `slack` (three scan_out ports -30.0 ps at SS, five SRAM
-  data inputs -4.0 ps at FF), `clocks` (port skew 72 ps against 54 ps),
-  `electrical` (106 pins over the slew limit, on the south-edge ports'
-  unbuffered runs over the partitions) and `ir` (2.26% against 2.2%).
-  Nothing at this level is signed off.
-- Own checks: scan shift passes at both levels, the four-state reset
-  simulation and the floorplan checks pass, and flat timing fails: setup -21.3 ps at SS on a scan path from the top
-  into `u_head2`'s first scan flop, which only flat timing sees; hold
-  -4.0 ps at FF on the SRAM inputs that sign-off also finds; and reset-path
-  endpoints that the script counts as unconstrained, a weakness of the
-  script, which does not yet exempt them.
-- The timing ECO stage (`flow/eco.tcl`) runs on the routed database but can
-  only swap threshold flavours in place: resizing with reroute stopped in
-  the router at the top and crashed on the partition, and `repair_timing`
-  crashed on the extracted top (`runs/route3.rst`).
-- The ECO revision has not been started.
+  SIGNOFF PASS (28 checks) on the database of `route4`, built by the
+  committed flow. Its four scan chains start and end on flops at their
+  pins, with 75% of the period outside its scan ports in both modes, and
+  `scan_en` is timed in shift mode. The tree and routing stages of that
+  build read `flow/cts.tcl` and `flow/global_route.tcl` before their last
+  edits, which add only branches that the partition does not take; a
+  rebuild to confirm an identical database was not run.
+- `attn_engine` is not signed off. Its floorplan now has the south ports
+  and `m_axis_tready` in the mouths of the center channel with repeaters up
+  the channel, the output stage at the spine's east end, and M7 straps at
+  7.2 um; its tree stage taps the SRAM clocks 40 ps early and sets hold
+  margins by endpoint class. A trial build reached the clock tree with the
+  floorplan checks passing; global route did not finish (`runs/route5.rst`),
+  so the four items on `signoff/pending` still describe the first pass's
+  routed top.
+- The timing ECO stage (`flow/eco.tcl`) edits from its own reports and was
+  proved on the first pass's partition (`runs/eco_stage.rst`); it has not
+  been run on a routed top.
+- The I/O ECO revision (`attn_engine_eco`): its SDC, sign-off configuration,
+  script and own checks exist, and its trial ran on the first pass's base
+  through global route (`runs/eco_trial.rst`). It has no routed database and
+  no sign-off.
+- Hand-off: `make handoff` writes the views of each level; they are not yet
+  committed under `handoff/`, and `doc/handoff.rst` holds placeholders for
+  the figures of the signed databases.
+- Open beyond the pending list: the top's sign-off feeds each rail over its
+  whole M9 straps; with feed points every 40 um as the plan models the
+  bumps, the trial grid read 4.41%, so the 2.2% share rests on the strap
+  feed. Release 1.0 has not been made.
 
 ## Building
 
@@ -94,6 +94,8 @@ SIGNOFF PASS counts as signed off.
 | `make place` | Both levels through detailed placement |
 | `make final` | Both levels to routed databases and GDS, with the partition's LEF and Liberty views |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (several hours) |
+| `make handoff` | The integration views of each level in `build/handoff/` |
+| `make eco-trial`, `make eco-final` | The I/O ECO revision from the base's routed database, through global route or to GDS |
 
 Build results go to `build/`, which can be a link to a cache folder. The
 continuous integration entry point is `.ci/run`, which installs what it needs
