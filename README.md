@@ -37,7 +37,7 @@ of trial `trial5` (`runs/route5.rst`). The RTL is that of commit d233155.
 | Static IR drop | 0.8% and 2.2% | 0.40% | 2.26% in `route3` (pending); 1.77% in a trial of the new grid |
 | Power on the workload | none | 30.9 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW (`route3`) |
 | DRC, LVS | no marker beyond stock | pass, pass | pass, pass (`route3`) |
-| Scan shift (own check) | every chain | 4 chains pass (`route2`; not rerun on `route4`) | 21 chains pass (`route3`) |
+| Scan shift (own check) | every chain | 4 chains pass (`route4`) | 21 chains pass (`route3`) |
 | Flat timing (own check) | met | see `attn_engine` | not run on the new floorplan; fails on `route3` (-21.3 ps at SS, -4.0 ps at FF) |
 
 Insertion delay and skew per clock and level come from
