@@ -1,5 +1,5 @@
-trial5: attn_engine with the channel ports, through the clock tree
-===================================================================
+trial5: attn_engine with the channel ports, through global route
+================================================================
 
 The top was rebuilt in a trial build folder with the new floorplan: the
 south ports and ``m_axis_tready`` in the mouths of the center channel,
@@ -51,15 +51,19 @@ mean of all registers and gave 690 of them a buffer, which broke the tree
 port budgets count from it, and a tap that does not bring its register
 nearer is taken out again.
 
-Global route did not finish. The router detours the north output nets
-around ``u_head1`` (it gives M7 no capacity over a partition), so timing on
-its estimates reads -1,281 ps at SS on those nets before the straight
-guides replace their routes; repair is now kept off those nets, which
-removed the failed legalization of its wire buffers. The stage then
-stopped after its reports with an error naming ``m_axis_tready`` in the
-straight-guide step, which a separate session on the same database did not
-reproduce. The cause was not found before the end of the session, so this
-level was not routed, extracted or signed off with the new floorplan.
+Global route finished on the last attempt, with 3,122 gcell edges of
+overflow (1,614 of them on M7 over the partitions, as in ``route3``). Two
+earlier attempts stopped: one in legalization of wire buffers that repair
+had put on the north output nets, which the router detours around
+``u_head1`` because it gives M7 no capacity over a partition (repair is now
+kept off those nets), and one in the straight-guide step, because that run
+had read the pattern list from before ``m_axis_tready`` moved into the
+channel. On the router's estimates the worst setup paths are those north
+outputs (-1,139 ps at SS on ``m_axis_tdata[137]``, all 30 worst in
+``global_route_setup_ss.rpt``), whose straight guides replace the detours
+for detailed routing; hold after repair reads -3.9 ps at FF. Detailed
+routing, extraction and sign-off of this floorplan were not run before the
+end of the session.
 
 A trial of the new grid for the top's IR drop, with the partitions' and
 SRAMs' powers of ``route3`` drawn as the sign-off draws them (each

@@ -82,7 +82,7 @@ Runs that decided something have a record of their own beside this table.
      - 4,962 (34,958 placed cells)
    * - ``trial5``
      - attn_engine
-     - clock tree; global route stopped (see ``runs/route5.rst``)
+     - global route (see ``runs/route5.rst``); not routed
      - +14.5 (tree, SS, estimates)
      - 0
      - +7.7 (tree, FF, estimates)

@@ -21,8 +21,8 @@ Figures of `attn_head` come from its sign-off run `route4` (`runs/route4.rst`),
 built by the flow of commit 8726c0b. The top, `attn_engine`, has not been
 routed on its new floorplan: its last routed database is the first pass's
 `route3` (`runs/route3.rst`, flow of commit e26616e, on the earlier
-partition), and the figures of the new floorplan go as far as the clock tree
-of trial `trial5` (`runs/route5.rst`). The RTL is that of commit d233155.
+partition), and the figures of the new floorplan go as far as global route
+in trial `trial5` (`runs/route5.rst`). The RTL is that of commit d233155.
 
 | Target | Limit | `attn_head` (`route4`) | `attn_engine` |
 |---|---|---|---|
@@ -61,8 +61,8 @@ figure through an SRAM is an estimate.
   the channel, the output stage at the spine's east end, and M7 straps at
   7.2 um; its tree stage taps the SRAM clocks 40 ps early and sets hold
   margins by endpoint class. A trial build reached the clock tree with the
-  floorplan checks passing; global route did not finish (`runs/route5.rst`),
-  so the four items on `signoff/pending` still describe the first pass's
+  floorplan checks passing, and through global route (`runs/route5.rst`);
+  it was not routed in detail or signed off, so the four items on `signoff/pending` still describe the first pass's
   routed top.
 - The timing ECO stage (`flow/eco.tcl`) edits from its own reports and was
   proved on the first pass's partition (`runs/eco_stage.rst`); it has not
