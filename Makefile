@@ -20,6 +20,10 @@ COMMON := flow/common.tcl flow/libs.tcl
 stage = mkdir -p build/$(1) && DESIGN=$(1) $(4) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	-log build/$(1)/$(2).log flow/$(3).tcl
 
+# Every stage keeps its database, so that a run restarts from the stage that
+# changed.
+.SECONDARY:
+
 .PHONY: ci ci-model ci-function ci-early ci-checks checks-negative synth floorplan pdn global-place place cts global-route detail-route final abstract images ci-place \
 	head-synth head-floorplan head-pdn head-global-place head-place head-cts head-global-route \
 	head-detail-route head-final head-abstract head-image \
@@ -107,6 +111,13 @@ $(ENGINE)/global_place.odb: $(ENGINE)/pdn.odb flow/place.tcl flow/scan_stitch.tc
 
 $(ENGINE)/placed.odb: $(ENGINE)/global_place.odb flow/place.tcl
 	$(call stage,attn_engine,place,place,STEP=detail)
+
+# The feed points of the top's IR analysis lie on the M9 straps of the power
+# grid, so they are generated from it and committed with the sign-off
+# configuration.
+.PHONY: bump-sources
+bump-sources: $(ENGINE)/pdn.odb scripts/bump_sources.tcl
+	ODB=$< OUT=signoff/attn_engine.sources.toml $(OPENROAD) -exit -no_init -no_splash scripts/bump_sources.tcl
 
 # CLOCK TREE, ROUTING AND FINISH
 # The top's tree and repair read the partition's final views.

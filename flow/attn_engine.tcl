@@ -83,13 +83,21 @@ set row_min_width 2.0
 # node at its center in the top's analysis, so the M7 pitch over the
 # partitions sets the top's drop: 7.2 um leaves 382 free M7 tracks for the
 # 258 north pins, where 5.4 um would leave 316.
+# The SoC's bumps feed M9 at points 40 um apart per rail, and a point feed
+# spreads its current through M9 and M8, whose resistance per square equals
+# M7's. M8 and M9 model the SoC's top mesh at the kit's widest strap (2.0 um)
+# and its spacing for wide metal (1.0 um), a pair every 6 um, a third of each
+# layer per rail: with 1.6 um straps every 20 um, the drop from the bump
+# points read 4.41% on the floorplan's partition and SRAM currents, against
+# 1.45% with this mesh (runs/ir_grid.rst). The hand-off states it as the
+# least mesh that the SoC must give over the engine.
 set rail_width 0.018
 set strap_layers {
   M5 0.12  0.072 5.4  0.300
   M6 0.288 0.096 5.4  0.513
   M7 0.544 0.128 7.2  2.0
-  M8 1.6   0.4   20.0 4.0
-  M9 1.6   0.4   20.0 4.0
+  M8 2.0   1.0   6.0  1.0
+  M9 2.0   1.0   6.0  1.0
 }                                       ;# layer width spacing pitch offset
 set grid_connections {
   M1 M2 {}

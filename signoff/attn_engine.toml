@@ -1,4 +1,5 @@
-include = "signoff/attn_engine.limits.toml"
+# The limits, and the feed points of the IR analysis (the SoC bumps).
+include = ["signoff/attn_engine.limits.toml", "signoff/attn_engine.sources.toml"]
 design = "designs/attn_engine.json"
 patience = 8
 
