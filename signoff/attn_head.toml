@@ -56,3 +56,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# HAND-OFF VIEWS
+# The committed views (make handoff-views) equal the ones that make handoff
+# has just built from the final database.
+[[rebuilt]]
+committed = "handoff/attn_head/*.lef"
+built = "build/handoff/attn_head/*.lef"
+
+[[rebuilt]]
+committed = "handoff/attn_head/*.lib"
+built = "build/handoff/attn_head/*.lib"
+
+[[rebuilt]]
+committed = "handoff/attn_head/*.sdc"
+built = "build/handoff/attn_head/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/attn_head/*.v.gz"
+built = "build/handoff/attn_head/*.v.gz"
+
+[[rebuilt]]
+committed = "handoff/attn_head/*.txt"
+built = "build/handoff/attn_head/*.txt"
+
+[[rebuilt]]
+committed = "handoff/attn_head/pins.rst"
+built = "build/handoff/attn_head/pins.rst"
