@@ -209,9 +209,18 @@ script_xprop_reset = scripts/xprop_reset.py
 script_flat_timing = scripts/flat_timing.tcl
 script_clocks = scripts/clock_report.tcl
 
+# Both revisions and every level's hand-off views from a clean checkout, then
+# sign-off of each level and the project's own checks. Sign-off's rebuilt
+# check compares the committed views, which make handoff-views copies by
+# hand, with the ones built here; the ECO revision's instance budget reads
+# the base's report.
 signoff: final
+	$(MAKE) eco-final
+	$(MAKE) handoff
 	$(SIGNOFF) run signoff/attn_head.toml --out build/signoff/attn_head
 	$(SIGNOFF) run signoff/attn_engine.toml --out build/signoff/attn_engine
+	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(MAKE) eco-check
 	$(MAKE) project-checks
 
 project-checks:

@@ -61,8 +61,16 @@ top built from it, since the top has not been rebuilt (``runs/route5.rst``).
 The tree, global route and detailed route stages of this build read
 ``flow/cts.tcl`` and ``flow/global_route.tcl`` before their last edits,
 which only add branches that the partition does not take (port-register
-taps, SRAM clock advance, held port nets, legalization distance); a
-rebuild at the committed flow to confirm an identical database was not
-run.
+taps, SRAM clock advance, held port nets, legalization distance).
+
+Identity rebuild, flow of commit 9b0f792: the tree, global route and
+detailed route stages were run again from this build's ``placed.odb`` in a
+folder of their own, at 8 threads, and gave byte-identical databases
+(``md5sum``: ``cts.odb`` abaf139c..., ``global_route.odb`` 4fe7f70a...,
+``routed.odb`` b3bfd41d..., equal in both folders). The ECO stage
+(``flow/eco.tcl`` as committed) found no endpoint under its margins
+(setup +18.8 ps at SS, hold +15.5 ps at FF with the scan enable free) and
+passed the routed database on unchanged, so ``final.odb`` and the views
+stand as signed.
 
 Layout: ``runs/route4_attn_head.png``.
