@@ -235,6 +235,15 @@ report_slack "east pins, placement estimate"
 group_slack "east pins, placement" [file join $report_dir io_eco_ports.rpt]
 
 # DATA-PATH EDITS
+# Worst slack of the paths that the arguments select, 1e30 for none.
+proc worst_path_slack {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} {
+    return 1e30
+  }
+  return [get_property $path slack]
+}
+
 # No cell that is a register or on a clock is edited.
 proc editable {inst} {
   if {[[$inst getMaster] isSequential]} {
@@ -271,10 +280,16 @@ proc resize {inst master_name} {
   }
 }
 
-# Outputs: the driver of each port net becomes the strong buffer; a port
-# driven straight from its register gets a new buffer beside it.
+# Outputs: a port whose path misses the setup margin at the new pin gets a
+# strong buffer: its driver becomes one if it is a buffer that drives only
+# the port, else a new one stands beside the driver. A port that meets the
+# margin is left as the base built it.
 set added 0
 foreach name [concat $word m_axis_tvalid] {
+  set slack [worst_path_slack -to [get_ports $name] -path_delay max -scenes ss]
+  if {$slack >= $setup_margin} {
+    continue
+  }
   set net [$terms($name) getNet]
   set driver [$net getFirstOutput]
   set inst [$driver getInst]
@@ -288,28 +303,75 @@ foreach name [concat $word m_axis_tvalid] {
     -buffer_name $buffer_name -net_name ${buffer_name}_net
   dict set edited $buffer_name added
 }
+puts "outputs: $added buffers added"
 
-# Input: the buffer of m_axis_tready moves to its pin and is made strong,
-# so that the outside driver sees a short net and the buffer drives the run
-# to the enable tree.
+# Input: in the base, m_axis_tready enters at the north mouth of the center
+# channel, through a buffer at its pin and repeaters down the channel to the
+# spine. At the east pin that chain would run west to the channel and back.
+# Its cells move instead: the first to the pin, made strong so that the
+# outside driver sees a short net, and the repeaters evenly on the line
+# from the pin to the loads that the chain drives. They leave the channel's
+# region, which holds only the channel's cells, and lose the base's
+# dont-touch, which kept the base's repair off them.
 set term $terms(m_axis_tready)
+set chain {}
 set net [$term getNet]
-set loads [$net getITerms]
-set pin_box [[lindex [$term getBPins] 0] getBBox]
-set target [list [expr {$core_x1 - $input_buffer_offset}] [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-if {[llength $loads] == 1 && [dict exists $buffer_masters [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+while {1} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    break
+  }
   set inst [[lindex $loads 0] getInst]
-  resize $inst $input_port_buffer
-  $inst setLocation [expr {round([lindex $target 0] * $dbu)}] [expr {round([lindex $target 1] * $dbu)}]
+  if {![dict exists $buffer_masters [[$inst getMaster] getName]] || ![editable $inst]} {
+    break
+  }
+  lappend chain $inst
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    error "m_axis_tready: [$inst getName] drives no net"
+  }
+}
+if {[llength $chain] == 0} {
+  error "m_axis_tready: no buffer at its pin"
+}
+set end_x 0.0
+set end_y 0.0
+set end_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $end_loads {
+  lassign [center [$iterm getInst]] x y
+  set end_x [expr {$end_x + $x / [llength $end_loads]}]
+  set end_y [expr {$end_y + $y / [llength $end_loads]}]
+}
+set pin_box [[lindex [$term getBPins] 0] getBBox]
+set start_x [expr {$core_x1 - $input_buffer_offset}]
+set start_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set index 0
+foreach inst $chain {
+  $inst setDoNotTouch 0
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  if {$index == 0} {
+    resize $inst $input_port_buffer
+  }
+  set fraction [expr {double($index) / [llength $chain]}]
+  set x [expr {$start_x + ($end_x - $start_x) * $fraction}]
+  set y [expr {$start_y + ($end_y - $start_y) * $fraction}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   if {![dict exists $edited [$inst getName]]} {
     dict set edited [$inst getName] moved
   }
-} else {
-  set buffer_name io_eco_in_1
-  insert_buffer -buffer_cell $input_port_buffer -net [get_nets [$net getName]] -location $target \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
-  dict set edited $buffer_name added
+  incr index
 }
+puts [format "m_axis_tready: %d chain cells from the pin (%.1f, %.1f) toward its %d loads at (%.1f, %.1f) um" \
+  [llength $chain] $start_x $start_y [llength $end_loads] $end_x $end_y]
 
 # LEGALIZATION AND ROUTING
 # Every cell that was not edited is locked, so only the edited ones move.
@@ -429,13 +491,6 @@ proc stronger_masters {name} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
-proc worst_path_slack {args} {
-  set path [lindex [find_timing_paths {*}$args] 0]
-  if {$path eq ""} {
-    return 1e30
-  }
-  return [get_property $path slack]
-}
 
 proc pin_or_port {name} {
   set pin [get_pins -quiet $name]
