@@ -223,6 +223,9 @@ proc repair_setup {pin corner} {
 }
 
 # HOLD
+# The new nets take a name of their own: a net named like an instance makes
+# the SPEF reader take its nodes for that instance's pins and drop their
+# coupling (STA-1652).
 # A delay cell goes in front of the failing input, the smallest of the
 # kit's four that brings the input to the margin while the setup of the
 # paths into it keeps its own. The flow bars these cells elsewhere.
@@ -243,7 +246,7 @@ proc repair_hold {pin corner} {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -location [list $x $y] \
-    -buffer_name eco_hold -net_name eco_hold]
+    -buffer_name eco_hold -net_name eco_hold_net]
   set kept ""
   foreach cell $delay_cells {
     replace_cell $buffer $cell
@@ -279,6 +282,7 @@ set misses [find_misses before]
 if {[llength $misses] == 0} {
   puts "eco: no endpoint under the margins, the routed database passes unchanged"
   file copy -force [file join $build_dir routed.odb] [file join $build_dir eco.odb]
+  file mtime [file join $build_dir eco.odb] [clock seconds]
   exit
 }
 
