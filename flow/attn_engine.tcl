@@ -155,4 +155,9 @@ set allow_congestion 1
 # ECO
 set eco_setup_margin 0                  ;# ps
 set eco_hold_margin 2                   ;# ps
-set eco_rounds 2
+set eco_rounds 3
+# The tree left three sinks 95 to 99 um from their leaf buffers; the
+# farthest read 75.4 ps of clock slew at TT against 60 ps at sign-off, so
+# the ECO stage gives every sink beyond 80 um a buffer halfway.
+set clock_sink_reach 80                ;# um, a clock sink's distance from its leaf driver
+set slew_buffer BUFx4f_ASAP7_75t_L     ;# drives a net that no size of its driver brings under the slew limit

@@ -89,3 +89,5 @@ set allow_congestion 0
 set eco_setup_margin 0                  ;# ps
 set eco_hold_margin 10                  ;# ps
 set eco_rounds 2
+set clock_sink_reach 80                ;# um, a clock sink's distance from its leaf driver
+set slew_buffer BUFx4f_ASAP7_75t_L     ;# drives a net that no size of its driver brings under the slew limit

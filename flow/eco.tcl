@@ -105,7 +105,76 @@ proc find_misses {label} {
   set setup [llength [lsearch -all -index 2 $misses max]]
   puts "eco: $label, [expr {[llength $misses] - $setup}] hold and $setup setup endpoints under the margins\
     ($eco_hold_margin ps, $eco_setup_margin ps)"
+
+  # Electrical misses, with the scan enable held at 0: pins over their slew
+  # limit, and clock sinks too far from their leaf driver.
+  set report [file join $report_dir eco_${label}_slew.rpt]
+  report_check_types -max_slew -violators > $report
+  set slew [read_slew_violators $report]
+  foreach {pin limit value} $slew {
+    lappend misses [list 0 all slew $pin $limit [expr {$limit - $value}]]
+  }
+  set far [far_clock_sinks]
+  foreach {pin distance} $far {
+    lappend misses [list 0 all reach $pin $distance 0]
+  }
+  puts "eco: $label, [expr {[llength $slew] / 3}] pins over their slew limit, [expr {[llength $far] / 2}] clock sinks\
+    beyond [set ::clock_sink_reach] um of their leaf driver"
   return $misses
+}
+
+# Pins, limits and slews from a report_check_types -max_slew -violators
+# file. A line that is neither a heading nor a pin stops the stage.
+proc read_slew_violators {report} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set result {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match {\[WARNING*} $line] || [regexp {^-+$} $line]
+        || [regexp {^\s*(max slew|Pin\s+Limit)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit value slack]} {
+      error "eco: unparsed line in $report: $line"
+    }
+    lappend result $pin $limit $value
+  }
+  return $result
+}
+
+# Clock pins of registers and clock gates (not of macros, whose clock nets
+# are trunks of their own) farther than clock_sink_reach (um, Manhattan)
+# from the driver of their clock net. The tree builder put one partition reset
+# register 98 um from its leaf buffer, and its clock slew missed the limit.
+proc far_clock_sinks {} {
+  global block clock_sink_reach
+  set dbu [$block getDbUnitsPerMicron]
+  set result {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $dx) + abs(([$box yMin] + [$box yMax]) / 2 - $dy)) / double($dbu)}]
+      if {$distance > $clock_sink_reach} {
+        lappend result "[$inst getName]/[[$iterm getMTerm] getName]" [format %.1f $distance]
+      }
+    }
+  }
+  return $result
 }
 
 proc db_iterm {pin} {
@@ -271,6 +340,133 @@ proc repair_hold {pin corner} {
   return [expr {[pin_slack $pin min $corner] >= $eco_hold_margin}]
 }
 
+# SLEW
+# The driver of the net takes the smallest drive of its family, in its own
+# threshold flavour where one serves, that brings every pin of the net under
+# the limit, provided that no corner's worst hold slack falls under the
+# margin and setup TNS does not grow.
+proc drive_key {name} {
+  if {![regexp {x(p)?([0-9]+)(?:p([0-9]+))?f?_ASAP7_75t_(R|L|SL)$} $name -> point whole fraction flavor]} {
+    return {1e9 9}
+  }
+  set drive [expr {$point eq "p" ? double("0.$whole") : double($whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+  return [list $drive [dict get {L 0 R 1 SL 2} $flavor]]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc repair_slew {name limit} {
+  global corners eco_hold_margin slew_buffer block
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set net [get_nets -of_objects $pin]
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects $net] {
+    if {[get_property $candidate direction] eq "output"} {
+      set driver $candidate
+    }
+  }
+  if {$driver eq "" || [db_iterm $driver] eq "NULL"} {
+    return 0
+  }
+  set cell [get_cells -of_objects $driver]
+  set current [get_property $cell ref_name]
+  set own [drive_key $current]
+  set tns {}
+  set hold {}
+  foreach scene $corners {
+    lappend tns [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]
+    lappend hold [expr {min([sta::worst_slack_scene [sta::find_scene $scene] min], 1e-12 * $eco_hold_margin)}]
+  }
+  set guard {{} {
+    upvar tns tns hold hold
+    global corners
+    foreach scene $corners total $tns worst $hold {
+      if {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max] < $total
+          || [sta::worst_slack_scene [sta::find_scene $scene] min] < $worst} {
+        return 0
+      }
+    }
+    return 1
+  }}
+  set choices {}
+  foreach other [alternatives $current] {
+    set key [drive_key $other]
+    if {[lindex $key 0] > [lindex $own 0]} {
+      lappend choices [list {*}$key $other]
+    }
+  }
+  set best $current
+  set best_slew [net_slew $net]
+  foreach choice [lsort -real -index 0 [lsort -integer -index 1 $choices]] {
+    set other [lindex $choice 2]
+    replace_cell $cell $other
+    set slew [net_slew $net]
+    if {[apply $guard] && $slew < $best_slew} {
+      set best $other
+      set best_slew $slew
+      if {$slew <= 0.95 * $limit} {
+        return 1
+      }
+    }
+  }
+  replace_cell $cell $best
+  # No size of the driver is enough: a buffer goes halfway between the
+  # driver and its loads, and drives them.
+  set dbu [$block getDbUnitsPerMicron]
+  set db_net [[db_iterm $driver] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex $xs 0]) / 2}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex $ys 0]) / 2}]
+  set loads [lmap p [get_pins -quiet -of_objects $net] {expr {[get_property $p direction] eq "input" ? $p : [continue]}}]
+  insert_buffer -load_pins $loads -buffer_cell $slew_buffer -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  set branch [[db_iterm [lindex $loads 0]] getNet]
+  set worst [expr {max([net_slew $net], [net_slew [get_nets [$branch getName]]])}]
+  puts [format "eco: %s, buffered, slew %.1f ps against %.1f ps" $name $worst $limit]
+  return [expr {$worst <= 0.95 * $limit && [apply $guard]}]
+}
+
+# CLOCK REACH
+# A clock buffer of the tree's own type goes halfway between the leaf
+# driver and the far sink, on that sink's branch alone.
+proc repair_reach {name} {
+  global block cts_buffer
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set iterm [db_iterm $pin]
+  set net [$iterm getNet]
+  set dbu [$block getDbUnitsPerMicron]
+  set a [[[$net getFirstOutput] getInst] getBBox]
+  set b [[$iterm getInst] getBBox]
+  set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $dbu}]
+  set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4.0 / $dbu}]
+  insert_buffer -load_pins $pin -buffer_cell $cts_buffer -location [list $x $y] \
+    -buffer_name eco_clock -net_name eco_clock_net
+  set branch [$iterm getNet]
+  if {$branch eq $net} {
+    return 0
+  }
+  $branch setSigType CLOCK
+  return 1
+}
+
 # ROUNDS
 # Each round reads the misses from the last extraction, makes its edits,
 # legalizes only the new and changed cells, routes the nets of every changed
@@ -309,6 +505,18 @@ while {[llength $misses] > 0} {
   set short 0
   foreach miss [lsort -index 2 -decreasing $misses] {
     lassign $miss value corner delay endpoint cell slack
+    if {$delay eq "slew"} {
+      if {![repair_slew $endpoint $cell]} {
+        lappend unrepaired "$endpoint (slew, [expr {$cell - $slack}] ps against $cell ps)"
+      }
+      continue
+    }
+    if {$delay eq "reach"} {
+      if {![repair_reach $endpoint]} {
+        lappend unrepaired "$endpoint (clock sink $cell um from its leaf driver)"
+      }
+      continue
+    }
     set pin [get_pins -quiet $endpoint]
     if {[llength $pin] != 1 && $delay eq "max"} {
       set pin [get_ports -quiet $endpoint]

@@ -133,17 +133,31 @@ reason = "answer fields are held from before the acknowledge toggle's flip until
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1_reg"]
 reason = "core reset, asserted asynchronously and released through a two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["ahb_hresetn"]
 to = ["u_core_regs.u_fabric_reset_sync.stage1_reg"]
 reason = "the bus reset holds the core half of the handshake in reset through a synchronizer in core_clk"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n_reg"]
 reason = "the synchronized core reset holds the fabric half of the handshake in reset through a synchronizer in fabric_clk"
+
+# In shift mode test_mode bypasses both reset synchronizers, so each reset
+# reaches its registers straight from its pin (core_rst_n, ahb_hresetn) or
+# from the core's synchronized reset (rst_n_reg into the fabric side). The
+# tester holds every reset inactive for the whole shift, so none of them
+# changes while a clock runs.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ahb_hresetn", "rst_n_reg"]
+reason = "scan shift: test_mode bypasses the reset synchronizers and the tester holds the resets inactive throughout the shift"
