@@ -606,7 +606,13 @@ while {[llength $misses] > 0} {
   if {$allow_congestion} {
     set congestion_options -allow_congestion
   }
+  # With -end_incremental the router writes its congestion report to a file
+  # named by a stray control character in the working folder, not to the
+  # name given, so the report is moved to its place afterwards.
   global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$round.rpt] {*}$congestion_options
+  if {[file exists \x01]} {
+    file rename -force \x01 [file join $report_dir congestion_eco_$round.rpt]
+  }
   foreach {pattern edge} $straight_port_nets {
     straighten_port_guides $pattern $edge
   }

@@ -55,7 +55,13 @@ if {[info exists legalize_displacement]} {
 } else {
   detailed_placement
 }
+# With -end_incremental the router writes its congestion report to a file
+# named by a stray control character in the working folder, not to the
+# name given, so the report is moved to its place afterwards.
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
+if {[file exists \x01]} {
+  file rename -force \x01 [file join $report_dir congestion_incremental.rpt]
+}
 set_case_analysis 0 [get_ports scan_en]
 foreach net $held_nets {
   unset_dont_touch [get_nets [$net getName]]
