@@ -124,3 +124,30 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "ahb_hresetn", "rst_n_reg"]
 reason = "scan shift: test_mode bypasses the reset synchronizers and the tester holds the resets inactive throughout the shift"
+
+# HAND-OFF VIEWS
+# The committed views (make handoff-views) equal the ones that make handoff
+# has just built from the final database.
+[[rebuilt]]
+committed = "handoff/attn_engine/*.lef"
+built = "build/handoff/attn_engine/*.lef"
+
+[[rebuilt]]
+committed = "handoff/attn_engine/*.lib.gz"
+built = "build/handoff/attn_engine/*.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/attn_engine/*.sdc"
+built = "build/handoff/attn_engine/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/attn_engine/*.v.gz"
+built = "build/handoff/attn_engine/*.v.gz"
+
+[[rebuilt]]
+committed = "handoff/attn_engine/*.txt"
+built = "build/handoff/attn_engine/*.txt"
+
+[[rebuilt]]
+committed = "handoff/attn_engine/pins.rst"
+built = "build/handoff/attn_engine/pins.rst"

@@ -161,3 +161,30 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "ahb_hresetn", "rst_n_reg"]
 reason = "scan shift: test_mode bypasses the reset synchronizers and the tester holds the resets inactive throughout the shift"
+
+# HAND-OFF VIEWS
+# The committed views (make handoff-views) equal the ones that make handoff
+# has just built from the final database.
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/*.lef"
+built = "build/handoff/attn_engine_eco/*.lef"
+
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/*.lib.gz"
+built = "build/handoff/attn_engine_eco/*.lib.gz"
+
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/*.sdc"
+built = "build/handoff/attn_engine_eco/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/*.v.gz"
+built = "build/handoff/attn_engine_eco/*.v.gz"
+
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/*.txt"
+built = "build/handoff/attn_engine_eco/*.txt"
+
+[[rebuilt]]
+committed = "handoff/attn_engine_eco/pins.rst"
+built = "build/handoff/attn_engine_eco/pins.rst"
