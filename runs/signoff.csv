@@ -1,18 +1,18 @@
 name,figure,value
 attn_engine,bench_chunk_cycles,4247
-attn_engine,cell_area_um2,3109.18
+attn_engine,cell_area_um2,3073.17
 attn_engine,core_area_um2,73360.5
 attn_engine,die_area_um2,75729.2
 attn_engine,excepted_endpoints,1146
-attn_engine,exceptions,32
-attn_engine,hold_slack_ns,-0.003977
+attn_engine,exceptions,31
+attn_engine,hold_slack_ns,0.002223
 attn_engine,max_delays_ns,8.8404
 attn_engine,period_ns,1.0718
-attn_engine,power_mw,143.002
-attn_engine,setup_slack_ns,-0.029955
+attn_engine,power_mw,142.983
+attn_engine,setup_slack_ns,0.031317
 attn_engine,synth_cells,14577
-attn_engine,timed_endpoints,18747
-attn_engine,wire_length_um,301224
+attn_engine,timed_endpoints,22389
+attn_engine,wire_length_um,298882
 attn_head,bench_chunk_cycles,4247
 attn_head,cell_area_um2,4961.91
 attn_head,core_area_um2,13049.3
