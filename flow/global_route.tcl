@@ -1,8 +1,29 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# With -end_incremental the router writes its congestion report under a
+# name of stray bytes in the working folder, not under the name given. Such
+# files written since the stage began are moved to the report's place.
+proc move_stray_congestion_reports {since target} {
+  set found 0
+  foreach name [glob -nocomplain -types f -directory [pwd] -tails * .*] {
+    if {[file mtime $name] < $since || [file size $name] == 0} {
+      continue
+    }
+    set handle [open $name]
+    set head [read $handle 16]
+    close $handle
+    if {$head eq "violation type: "} {
+      file rename -force $name $target
+      incr found
+    }
+  }
+  return $found
+}
+
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set ::clock_tree_built 1
+set stage_start [clock seconds]
 open_checkpoint [file join $build_dir cts.odb] $sdc_file
 
 # GLOBAL ROUTE
@@ -55,13 +76,8 @@ if {[info exists legalize_displacement]} {
 } else {
   detailed_placement
 }
-# With -end_incremental the router writes its congestion report to a file
-# named by a stray control character in the working folder, not to the
-# name given, so the report is moved to its place afterwards.
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
-if {[file exists \x01]} {
-  file rename -force \x01 [file join $report_dir congestion_incremental.rpt]
-}
+move_stray_congestion_reports $stage_start [file join $report_dir congestion_incremental.rpt]
 set_case_analysis 0 [get_ports scan_en]
 foreach net $held_nets {
   unset_dont_touch [get_nets [$net getName]]
