@@ -411,9 +411,16 @@ eco-signoff: eco-final
 	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
 	$(MAKE) eco-check
 
+# The edit budget, budgets, pins and order, then flat timing of the revision
+# with the partitions in both modes at SS and FF.
 eco-check:
 	$(PYTHON) scripts/check_eco.py --db $(ECO)/final.odb --report build/signoff/attn_engine_eco/report.json \
 		--base-report build/signoff/attn_engine/report.json
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	  FLAT_TOP=attn_engine_eco MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl \
+	    > build/flat_timing_eco_$${mode}_$$corner.log || status=1; \
+	  tail -n 1 build/flat_timing_eco_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 checks-negative: checks-negative-eco
 

@@ -195,7 +195,7 @@ First full pass
 ---------------
 
 The first full pass (runs ``route2`` and ``route3``) was read against the
-requirements, and the findings below (FP-1 to FP-12) changed the floorplan,
+requirements, and the findings below (FP-1 to FP-14) changed the floorplan,
 the constraints and the flow. The RTL stayed as frozen.
 
 .. list-table::
@@ -217,14 +217,16 @@ the constraints and the flow. The RTL stayed as frozen.
        BUFx4 repeaters every 30 um up the channel (``flow/channel_ports.tcl``).
        The channel stays 9.95 um wide and holds only those cells, its taps
        and the clock trunks, in an exclusive region.
-     - ``electrical`` at the top's next sign-off (open, ``runs/route5.rst``); pin-side lines of
+     - ``electrical`` passes in run ``route6`` (0 pins over 320 ps at any
+       corner, ``runs/route6.rst``); pin-side lines of
        ``scripts/check_floorplan.py``.
    * - FP-2
      - S
      - ``m_axis_tready`` had the same unbuffered M7 run over ``u_head1``.
      - Its pin is in the north mouth of the channel, with the same chain
        down to the spine.
-     - ``electrical`` at the top's next sign-off (open, ``runs/route5.rst``); the ECO trial (``runs/eco_trial.rst``).
+     - ``electrical`` in run ``route6``; the ECO revision moves the chain
+       to the east pin (``runs/eco_final.rst``).
    * - FP-3
      - S
      - A scan path through a partition pin had half a period inside the
@@ -234,7 +236,8 @@ the constraints and the flow. The RTL stayed as frozen.
        (``flow/scan_stitch.tcl``), and the partition's SDC and sign-off
        budgets give its scan ports 75% outside in both modes. The partition
        was hardened again.
-     - ``slack`` in run ``route4``; at the top, its next sign-off (open, ``runs/route5.rst``); flat timing.
+     - ``slack`` in runs ``route4`` and ``route6`` (``scan_out[7]``
+       +133.9 ps at SS); flat timing on ``route6`` (func SS +17.1 ps).
    * - FP-4
      - S
      - ``scan_en`` was held by case analysis in both modes, so its tree
@@ -242,7 +245,7 @@ the constraints and the flow. The RTL stayed as frozen.
      - Shift mode times it as an input with the scan budget at both levels,
        and hold repair frees it with a zero minimum delay.
      - ``slack`` and ``electrical`` in shift mode, runs ``route4`` and
-       the top's next sign-off (open).
+       ``route6``.
    * - FP-5
      - S
      - Hold at five query-buffer inputs went from -0.8 ps at the tree to
@@ -251,7 +254,9 @@ the constraints and the flow. The RTL stayed as frozen.
        hold repair at the tree widens its margin at SRAM and partition
        clock pins by the shift that ``scripts/hold_shift.tcl`` measured
        (99th percentile 28 ps at SRAM inputs, 11 ps at partition inputs).
-     - ``slack`` hold at FF at the top's next sign-off (open, ``runs/route5.rst``); flat timing.
+     - ``slack`` hold at FF in run ``route6`` (+2.2 ps; 2,113 hold buffers
+       at the tree, 789 at global route, 27 in the ECO stage); flat timing
+       hold +2.2 ps.
    * - FP-6
      - S
      - The post-route ECO stage could only swap flavours: resizing with
@@ -263,7 +268,9 @@ the constraints and the flow. The RTL stayed as frozen.
        the clock nets' non-default rules that stalled the router, and routes
        the touched nets again.
      - ``runs/eco_stage.rst`` (the partition of the first pass); run
-       ``route4`` passes through it unchanged.
+       ``route4`` passes through it unchanged; on the routed top of
+       ``route6`` it repaired 49 hold endpoints, 19 slew pins and 3 far
+       clock sinks in three rounds (``runs/route6.rst``).
    * - FP-7
      - S
      - The output register sat 54 to 125 um from the east edge behind the
@@ -271,7 +278,8 @@ the constraints and the flow. The RTL stayed as frozen.
      - The output stage stands at the spine's east end under north pins 3
        to 40 um from the east edge, and the ECO script is tried on the
        base through global route at the ECO's budgets.
-     - ``runs/eco_trial.rst``.
+     - ``runs/eco_trial.rst``; the ECO revision on the signed base
+       (``runs/eco_final.rst``).
    * - FP-8
      - S
      - The signed partition was built by an older flow commit.
@@ -284,7 +292,8 @@ the constraints and the flow. The RTL stayed as frozen.
      - Port registers more than 40 ps from their mean after the tree get a
        tap of their own where it brings them nearer; ``scripts/clock_report.tcl``
        reports skew and insertion per clock and level, flat too.
-     - ``clocks`` at the top's next sign-off (open, ``runs/route5.rst``); the clock report.
+     - ``clocks`` in run ``route6`` (52.0 ps at SS against 53.6 ps); the
+       clock report on ``route6`` (spread from the mean 37.1 ps).
    * - FP-10
      - m
      - The top read 2.26% of drop against 2.2%, and the pending row
@@ -293,7 +302,8 @@ the constraints and the flow. The RTL stayed as frozen.
        at its center, so the top's figure is the top grid only. M7 straps
        at 7.2 um instead of 10.8 um over the partitions read 1.77% on a
        trial of the new grid.
-     - ``ir`` at the top's next sign-off (open, ``runs/route5.rst``).
+     - ``ir`` in run ``route6`` with the bump points (1.45% VDD, 1.64% VSS);
+       FP-13.
    * - FP-11
      - m
      - Flat timing counted reset endpoints that the SDC bounds on purpose
@@ -307,3 +317,21 @@ the constraints and the flow. The RTL stayed as frozen.
      - The ceiling is twice the plan, and the plan's size is the measured
        one with ``LANES`` = 16.
      - README targets table.
+   * - FP-13
+     - S
+     - The top's sign-off configuration had no feed points, so its ``ir``
+       check fed each rail over its whole M9 straps, not at the SoC's
+       bumps as the plan's Power section models them; with bump points
+       the first grid's estimate read 2.79% to 4.41%.
+     - The bumps are feed points (``signoff/attn_engine.sources.toml``,
+       generated from the grid), and M8 and M9 model the SoC's top mesh at
+       2.0 um straps every 6 um; the hand-off note states both.
+     - ``runs/ir_grid.rst``; ``ir`` in run ``route6``.
+   * - FP-14
+     - S
+     - On the routed top, 19 pins were over the slew limit at SS and one
+       reset register's clock read 75.4 ps at TT, 99 um from its leaf
+       buffer; the ECO stage repaired timing only.
+     - The ECO stage repairs slew (a larger driver, else a buffer) and
+       buffers clock sinks beyond 80 um of their leaf driver.
+     - ``electrical`` and ``clocks`` in run ``route6``.

@@ -147,22 +147,25 @@ The south pins take the three layers in turn along the mouth, so that their
 order along the edge is that of the repeater columns in the channel, not of
 the bus bits; ``pins.rst`` gives each pin's place.
 
-ECO revision, ``attn_engine_eco``. Its database has not been built yet, so
-this table gives the planned pins, and the generated one will replace it. The
-``m_axis_`` pins leave the north edge, which then has no pins, and the west
-and south edges stay as in the base.
+ECO revision, ``attn_engine_eco``, from its final database: the ``m_axis_``
+pins leave the north edge, which then has no pins, and the west and south
+edges stay as in the base.
 
-=====  ===================================================  =====  ======  ===================================
-Edge   Pins                                                 Count  Layers  Span
-=====  ===================================================  =====  ======  ===================================
-east   ``m_axis_tdata[255:0]``, ``m_axis_tlast``,           259    M4, M6  within the spine, 96.66 to 154.71 um
-       ``m_axis_tready``, ``m_axis_tvalid``
-=====  ===================================================  =====  ======  ===================================
+=====  =======================  =====  ======  =========  =======
+Edge   Pins                     Count  Layers  From (um)  To (um)
+=====  =======================  =====  ======  =========  =======
+east   ``m_axis_tdata[0:255]``  256    M4, M6  99.756     150.992
+east   ``m_axis_tlast``         1      M4      151.212    151.212
+east   ``m_axis_tvalid``        1      M6      151.440    151.440
+east   ``m_axis_tready``        1      M4      151.596    151.596
+=====  =======================  =====  ======  =========  =======
 
 The east pins follow the output register's bit order, so that the bus leaves
-its flops without crossing itself. The ECO script sets that order from the
-placed output register, so the direction of ``m_axis_tdata`` along the edge is
-known only from the ECO database.
+its flops without crossing itself: seen from the middle of the pin column,
+the registers rise in angle with the bit index, so bit 0 is at the south
+end, then ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready`` at the
+north end, on the same pitch and layers as the base's west pins. The ECO
+script (``flow/io_eco.tcl``) sets that order from the placed output register.
 
 Partition, ``attn_head`` (die 143.478 x 94.5 um, all pins on the edge that
 faces the spine, shown for the R0 copy ``u_head0``):
@@ -393,9 +396,9 @@ Integration
 Timing, power and IR drop
 -------------------------
 
-No figure is given yet. Each row below is a placeholder, to be filled from the
-run that it names once the final databases are built. Figures through an SRAM
-rest on typical-only SRAM views with a 10% derate, so they will be estimates.
+Each figure comes from the sign-off run named in its row, on the databases
+that the README names. Figures through an SRAM rest on typical-only SRAM
+views with a 10% derate, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -406,67 +409,63 @@ rest on typical-only SRAM views with a 10% derate, so they will be estimates.
      - Value
      - Run that gives it
    * - ``attn_head``
-     - Setup WNS at SS, hold WNS at FF, both modes
+     - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - *pending*
-     - ``signoff run signoff/attn_head.toml`` on the final partition
+     - +18.8 ps, +15.5 ps; +753.3 ps
+     - ``signoff run signoff/attn_head.toml`` on run ``route4``
    * - ``attn_head``
      - Power on the workload
      - none
-     - *pending*
+     - 30.9 mW (18.6 mW in the SRAMs at their stated figures)
      - the same run
    * - ``attn_head``
-     - Static IR drop, ``VDD`` and ``VSS``
+     - Static IR drop
      - at most 0.8%
-     - *pending*
+     - 0.40%
      - the same run
    * - ``attn_engine``
-     - Setup WNS at SS, hold WNS at FF, both modes
+     - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - *pending*
-     - ``signoff run signoff/attn_engine.toml`` on the final base
+     - +31.3 ps, +2.2 ps; +159.6 ps
+     - ``signoff run signoff/attn_engine.toml`` on run ``route6``
    * - ``attn_engine``
      - Power on the workload
      - none
-     - *pending*
+     - 143.0 mW, the partitions at their own 30.9 mW each
      - the same run
    * - ``attn_engine``
-     - Static IR drop, ``VDD`` and ``VSS``
+     - Static IR drop, ``VDD`` and ``VSS``, at the bump points
      - at most 2.2%
-     - *pending*
+     - 1.45%, 1.64%
      - the same run
    * - ``attn_engine``
-     - Flat timing across the levels, setup at SS and hold at FF
+     - Flat timing across the levels, setup at SS and hold at FF (func)
      - at least 0 ps
-     - *pending*
-     - ``make project-checks`` after the base's sign-off
+     - +17.1 ps, +2.2 ps
+     - ``make project-checks`` on run ``route6``
    * - ``attn_engine_eco``
-     - Setup WNS at SS, hold WNS at FF, both modes
+     - Setup WNS at SS, hold WNS at FF (func, ECO budgets); shift setup
      - at least 0 ps
-     - *pending*
-     - ``signoff run signoff/attn_engine_eco.toml`` on the ECO database
+     - +31.3 ps, +2.2 ps; +159.6 ps
+     - ``signoff run signoff/attn_engine_eco.toml`` on run ``eco1``
    * - ``attn_engine_eco``
      - Power on the workload
      - none
-     - *pending*
+     - 143.0 mW
      - the same run
    * - ``attn_engine_eco``
      - Static IR drop, ``VDD`` and ``VSS``
      - at most 2.2%
-     - *pending*
+     - 1.45%, 1.64%
      - the same run
 
 Not covered and open items
 --------------------------
 
-- Nothing at the top is signed off yet. The open sign-off items stand in
-  ``signoff/pending``, and the README gives the status of each level.
-- The pin tables come from the databases of runs ``route2`` and ``route3``.
-  The rebuilt databases move the south-edge ports into the mouth of the center
-  channel and ``m_axis_tready`` into the north mouth of that channel, so every
-  table must be generated again from the final databases.
-- The ECO revision has not been built, so its views, its pin table and its
-  figures do not exist yet.
+- GDS and SPEF are not committed (7 and 14 MB each gzipped for the
+  partition alone); ``make handoff`` rebuilds them into ``build/handoff``.
+- ``make signoff`` from a clean checkout has not been run; the figures come
+  from the databases that the README names.
 - The Liberty views hold timing in function mode only. They have no power or
   leakage tables, no slew or capacitance limits on the ports, and give the
   supply pins as plain inputs. Their ``area`` is the standard-cell area, not

@@ -406,3 +406,27 @@ accumulator ``2k-1`` in ``drn_data[47:24]``.
    * - ``DRN_LATENCY``
      - 2
      - Cycles from ``drn_req`` to the first beat
+
+Pin placement
+-------------
+
+The base revision (``attn_engine``, stepping A0) puts the input stream on
+the west edge in bit order, south to north, then ``s_axis_tlast``,
+``s_axis_tready`` and ``s_axis_tvalid``; the output stream on the north edge
+above the output stage at the spine's east end, ``m_axis_tdata[0:255]`` west
+to east, then ``m_axis_tlast`` and ``m_axis_tvalid``, in the order of the
+output register, so that no bit crosses another on its way up; and
+``m_axis_tready``, the AHB-Lite pins, the clocks, the resets and the test
+pins in the mouths of the center channel (``m_axis_tready`` north, the rest
+south), because an input pin over a partition could not be repeated to the
+spine within the slew limit.
+
+The ECO revision (``attn_engine_eco``, the next stepping) moves every
+``m_axis_`` pin to the east edge, within the spine's height:
+``m_axis_tdata[0:255]`` south to north, then ``m_axis_tlast``,
+``m_axis_tvalid`` and ``m_axis_tready``, on the pitch and layers of the west
+pins. The output register's bits rise in angle from the middle of that
+column with the bit index, so this order again leaves the register without
+crossings. Every other pin stays where the base has it.
+
+Each pin's place is in ``pins.rst`` of the level's hand-off folder.

@@ -89,3 +89,12 @@ Runs that decided something have a record of their own beside this table.
      - 3,122 at global route
      - not routed
      - 16,289 own cells at placement
+   * - ``route6``
+     - attn_engine
+     - routed, ECO stage, GDS, sign-off (SIGNOFF PASS, see ``runs/route6.rst``)
+     - +31.3 (sign-off, SS, extracted)
+     - 0
+     - +2.2 (sign-off, FF, extracted)
+     - 3,025 at global route, all on the north outputs, which get straight guides
+     - 0 router, 0 deck
+     - 3,073 own cells (19,965 placed cells)

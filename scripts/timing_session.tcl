@@ -39,6 +39,8 @@ if {![file exists $sdc_file]} {
 # from its netlist. The SRAMs have a typical view only, which serves both
 # corners.
 source flow/libs.tcl
+# The I/O ECO revision holds the base's macros.
+set level_macros(attn_engine_eco) $level_macros(attn_engine)
 suppress_msg 1212
 set read_libraries {}
 foreach corner $corners {
@@ -61,7 +63,9 @@ foreach corner $corners {
 foreach level [lreverse $levels] {
   read_verilog $file($level,v)
 }
-if {![link_design -no_black_boxes $top]} {
+# The I/O ECO revision's netlist keeps the base's module name.
+set module [expr {$top eq "attn_engine_eco" ? "attn_engine" : $top}]
+if {![link_design -no_black_boxes $module]} {
   error "$top does not link"
 }
 set copies [get_cells -quiet -filter "ref_name == $partition" *]

@@ -8,76 +8,78 @@ the 128 most recent keys of its head. It is built in ASAP7 at 933 MHz
 hardened partition, `attn_head`. The input and output are 256-bit AXI4-Stream
 ports and the registers sit on 32-bit AHB-Lite.
 
-![attn_engine routed, with the four attn_head copies, the spine and its clock tree in white](runs/route3_attn_engine.png)
+![attn_engine routed and signed off (run route6): the four attn_head copies, the spine with its cells, and the center channel with the port repeaters](runs/route6_attn_engine.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the findings of the design
-review and the tests that cover them are in
-[doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the integration note is
+[doc/handoff.rst](doc/handoff.rst), and the findings of the design review and
+the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures of `attn_head` come from its sign-off run `route4` (`runs/route4.rst`),
-built by the flow of commit 8726c0b. The top, `attn_engine`, has not been
-routed on its new floorplan: its last routed database is the first pass's
-`route3` (`runs/route3.rst`, flow of commit e26616e, on the earlier
-partition), and the figures of the new floorplan go as far as global route
-in trial `trial5` (`runs/route5.rst`). The RTL is that of commit d233155.
+Figures of `attn_head` come from its sign-off on the database of run
+`route4` (`runs/route4.rst`), whose tree and routing stages the flow of
+commit 9b0f792 rebuilt byte for byte; those of `attn_engine` from its
+sign-off on run `route6` (`runs/route6.rst`), built from synthesis by the
+flow of commit 357d3d8 on that partition; those of the I/O ECO revision
+from run `eco1` (`runs/eco_final.rst`) on that base. The sign-off runs of
+the partition and the top were made with the configuration of commit
+f840bd2, that of the ECO revision with the configuration of this README's
+commit. The RTL is that of commit d233155.
 
-| Target | Limit | `attn_head` (`route4`) | `attn_engine` |
+| Target | Limit | `attn_head` (`route4`) | `attn_engine` (`route6`) |
 |---|---|---|---|
-| Clock, core_clk | 1071.8 ps | setup +18.8 ps at SS, hold +15.5 ps at FF, extracted; shift setup +753.3 ps | `route3`: setup -30.0 ps at SS (scan_out ports), hold -4.0 ps at FF; `trial5` after the tree's repair, on estimates: setup +14.5 ps, hold +7.7 ps |
+| Clock, core_clk | 1071.8 ps | setup +18.8 ps at SS, hold +15.5 ps at FF, extracted; shift setup +753.3 ps | setup +31.3 ps at SS, hold +2.2 ps at FF, extracted; shift setup +159.6 ps |
+| Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +17.1 ps at SS, hold +2.2 ps at FF; shift: +159.6 ps, +2.2 ps |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 34,958 placed | 14,577 synthesized; `trial5` 16,289 at placement, 2,113 hold buffers at the tree (3,347 in `route3`) |
-| Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` (`route3`) |
+| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 34,958 placed | 14,577 synthesized, 19,965 placed |
+| Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` |
 | Die area (goal) | 13,700 and 76,500 um2 | 13,558.7 um2 | 75,729 um2 (301.27 x 251.37 um) |
-| Utilization at global placement (project's definition) | 52% | 52.0% | 30.0% of the spine (`trial5`) |
-| SLVT share (`scripts/check_floorplan.py`) | 25% of cells | 0% at placement | 0% at placement (`trial5`); 0.8% in `route3` |
-| Port-register skew | 5% of the period (53.6 ps) | 23.2 ps | 72.2 ps in `route3` (pending) |
-| Static IR drop | 0.8% and 2.2% | 0.40% | 2.26% in `route3` (pending); 1.77% in a trial of the new grid |
-| Power on the workload | none | 30.9 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW (`route3`) |
-| DRC, LVS | no marker beyond stock | pass, pass | pass, pass (`route3`) |
-| Scan shift (own check) | every chain | 4 chains pass (`route4`) | 21 chains pass (`route3`) |
-| Flat timing (own check) | met | see `attn_engine` | not run on the new floorplan; fails on `route3` (-21.3 ps at SS, -4.0 ps at FF) |
+| Utilization at global placement (project's definition) | 52% | 52.8% | 30.0% of the spine (the partitions set the top's size) |
+| SLVT share at the final database (`scripts/check_floorplan.py`) | 25% of cells | 0.5% | 1.3% |
+| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.2 ps | 52.0 ps |
+| Insertion delay and spread at SS (`scripts/clock_report.tcl`) | none | 260 ps mean | core_clk mean 330.6 ps at the top's flops, 355.8 to 363.7 ps in the partitions; port registers within 37.1 ps of the mean |
+| Static IR drop | 0.8% and 2.2% | 0.40% | 1.45% VDD, 1.64% VSS, fed at the bump points |
+| Power on the workload | none | 30.9 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW, the partitions at their own 30.9 mW |
+| DRC, LVS | no marker beyond stock | pass, pass | pass, pass |
+| Scan shift (own check) | every chain | 4 chains pass | 21 chains pass, through the partitions |
+| Reset with unknown start state (own check) | no unknown after reset | see `attn_engine` | XPROP RESET PASS |
 
-Insertion delay and skew per clock and level come from
-`scripts/clock_report.tcl`; on `route2` and `route3` the partition's flops
-arrive about 50 ps after the top's own at SS, which only flat timing sees.
 SRAM timing rests on typical-only views with a 10% derate, so every timing
-figure through an SRAM is an estimate.
+figure through an SRAM is an estimate. The IR figure draws each partition's
+whole current at one node (`runs/ir_grid.rst`), and assumes the SoC's mesh
+and bump lattice that the hand-off note states.
 
 ## Status
 
-- `attn_head` is signed off: `signoff run signoff/attn_head.toml` gives
-  SIGNOFF PASS (28 checks) on the database of `route4`, built by the
-  committed flow. Its four scan chains start and end on flops at their
-  pins, with 75% of the period outside its scan ports in both modes, and
-  `scan_en` is timed in shift mode. The tree and routing stages of that
-  build read `flow/cts.tcl` and `flow/global_route.tcl` before their last
-  edits, which add only branches that the partition does not take; a
-  rebuild to confirm an identical database was not run.
-- `attn_engine` is not signed off. Its floorplan now has the south ports
-  and `m_axis_tready` in the mouths of the center channel with repeaters up
-  the channel, the output stage at the spine's east end, and M7 straps at
-  7.2 um; its tree stage taps the SRAM clocks 40 ps early and sets hold
-  margins by endpoint class. A trial build reached the clock tree with the
-  floorplan checks passing, and through global route (`runs/route5.rst`);
-  it was not routed in detail or signed off, so the four items on `signoff/pending` still describe the first pass's
-  routed top.
-- The timing ECO stage (`flow/eco.tcl`) edits from its own reports and was
-  proved on the first pass's partition (`runs/eco_stage.rst`); it has not
-  been run on a routed top.
-- The I/O ECO revision (`attn_engine_eco`): its SDC, sign-off configuration,
-  script and own checks exist, and its trial ran on the first pass's base
-  through global route (`runs/eco_trial.rst`). It has no routed database and
-  no sign-off.
-- Hand-off: `make handoff` writes the views of each level; they are not yet
-  committed under `handoff/`, and `doc/handoff.rst` holds placeholders for
-  the figures of the signed databases.
-- Open beyond the pending list: the top's sign-off feeds each rail over its
-  whole M9 straps; with feed points every 40 um as the plan models the
-  bumps, the trial grid read 4.41%, so the 2.2% share rests on the strap
-  feed. Release 1.0 has not been made.
+- `attn_head` is signed off: SIGNOFF PASS, 30 checks, including the
+  committed hand-off views (`rebuilt`).
+- `attn_engine` is signed off: SIGNOFF PASS, 30 checks, with an empty
+  pending list, on the floorplan with the south ports and `m_axis_tready`
+  in the mouths of the center channel, the output stage at the spine's east
+  end, and the SoC's bumps as feed points. The own checks pass on it: flat
+  timing in both modes at SS and FF, scan shift through all chains at both
+  levels, the floorplan checks with `--final`, the clock report and the
+  reset simulation. Its signed `final.odb` is the start of the I/O ECO.
+- The I/O ECO revision (`attn_engine_eco`) is signed off: SIGNOFF PASS,
+  31 checks, with `frozen` against the base's signed `final.odb` (ports,
+  logic, clock trees, outline, other pins and M8/M9 unchanged), `rtl` and
+  `equiv` against the unchanged RTL, and `levels` on the unchanged
+  partition. It moves the `m_axis_` pins to the east edge and the
+  `m_axis_tready` chain beside them: 1 cell resized and 3 moved, 5 of at
+  most 1,996 by `scripts/check_eco.py`; setup +31.3 ps at SS and hold
+  +2.2 ps at FF with the ECO's budgets; flat timing passes
+  (`runs/eco_final.rst`).
+- Hand-off: the views of each level are in `handoff/` (LEF, Liberty at SS,
+  TT and FF, SDC per mode, gzipped netlist, scan chains, pin table); GDS and
+  SPEF are too large to commit and `make handoff` rebuilds them.
+- Not done: `make signoff` from a clean checkout (a full rebuild of both
+  levels and both revisions, several hours) has not been run, so
+  reproduction rests on the partition's identity rebuild of its tree and
+  routing stages and on the stage logs; release 1.0 has not been made.
+- The top's database passed through a hand step: the ECO stage's last
+  command (renaming its last round's checkpoint) was done by hand after
+  the script was edited while it ran (`runs/route6.rst`).
 
 ## Building
 
@@ -93,9 +95,11 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: model tests, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its constraint checks, `signoff run --early` at both levels, and the project's floorplan, reset and negative checks |
 | `make place` | Both levels through detailed placement |
 | `make final` | Both levels to routed databases and GDS, with the partition's LEF and Liberty views |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (several hours) |
+| `make signoff` | Everything from a clean checkout: both levels and the ECO revision to GDS, the hand-off views, `signoff run` at each level, the ECO's own checks and the project's own checks (several hours) |
+| `make project-checks` | The project's own checks on the final databases: floorplan, scan shift, reset simulation, flat timing, clock report |
+| `make handoff-views` | Copies the small hand-off views of every level into `handoff/` (by hand, after a change that moves them) |
 | `make handoff` | The integration views of each level in `build/handoff/` |
-| `make eco-trial`, `make eco-final` | The I/O ECO revision from the base's routed database, through global route or to GDS |
+| `make eco-trial`, `make eco-final`, `make eco-check` | The I/O ECO revision from the base's signed database, through global route or to GDS, and its own checks |
 
 Build results go to `build/`, which can be a link to a cache folder. The
 continuous integration entry point is `.ci/run`, which installs what it needs
@@ -116,4 +120,5 @@ and runs `make ci`.
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `designs/` | Design descriptions for sign-off |
 | `runs/` | Run table, run records and layout pictures |
+| `handoff/` | Committed hand-off views of each level, generated by `make handoff` |
 | `doc/` | Specification, interface, design review |
