@@ -73,10 +73,17 @@ and bump lattice that the hand-off note states.
 - Hand-off: the views of each level are in `handoff/` (LEF, Liberty at SS,
   TT and FF, SDC per mode, gzipped netlist, scan chains, pin table); GDS and
   SPEF are too large to commit and `make handoff` rebuilds them.
+- `signoff run --release` passes at every level on these databases
+  (commit 92a0eb3): `attn_head` 30 checks, `attn_engine` 31 and
+  `attn_engine_eco` 32, the recorded figures within 2% of
+  `runs/signoff.csv`.
 - Not done: `make signoff` from a clean checkout (a full rebuild of both
   levels and both revisions, several hours) has not been run, so
   reproduction rests on the partition's identity rebuild of its tree and
-  routing stages and on the stage logs; release 1.0 has not been made.
+  routing stages and on the stage logs. Release 1.0 is therefore not
+  declared.
+- CI: `.ci/run` with an empty HOME in a clean clone of commit a695aff
+  printed `ci: 5 passed, 0 failed`.
 - The top's database passed through a hand step: the ECO stage's last
   command (renaming its last round's checkpoint) was done by hand after
   the script was edited while it ran (`runs/route6.rst`).
