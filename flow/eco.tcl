@@ -1,9 +1,16 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] straight_guides.tcl]
 
-# With -end_incremental the router writes its congestion report under a
-# name of stray bytes in the working folder, not under the name given. Such
-# files written since the stage began are moved to the report's place.
+# The global router keeps a pointer to the congestion report's file name,
+# not a copy, and an incremental route takes the name that was current when
+# -start_incremental set it up (on a routed database, every time). A name
+# given to global_route as a temporary value is freed when the command
+# returns, so a later round wrote its report under a name of stray bytes in
+# the working folder, and stopped (ODB-0269) once those bytes held a slash.
+# Each round's name is therefore kept in a global array for the whole session
+# and set before -start_incremental (see ROUTING). As a fallback, report
+# files written since the stage began under another name are still found by
+# content, moved to the report's place and counted in the log.
 proc move_stray_congestion_reports {since target} {
   set found 0
   foreach name [glob -nocomplain -types f -directory [pwd] -tails * .*] {
@@ -528,6 +535,8 @@ while {[llength $misses] > 0} {
   # An edit on a routed database read in this session crashed the global
   # router's callback (signal 11 in addDirtyNet) unless the incremental
   # route was started first.
+  set ::congestion_report_names($round) [file join $report_dir congestion_eco_$round.rpt]
+  grt::set_congestion_report_file $::congestion_report_names($round)
   global_route -start_incremental
 
   # Edits, setup first
@@ -637,8 +646,9 @@ while {[llength $misses] > 0} {
   if {$allow_congestion} {
     set congestion_options -allow_congestion
   }
-  global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$round.rpt] {*}$congestion_options
-  move_stray_congestion_reports $stage_start [file join $report_dir congestion_eco_$round.rpt]
+  global_route -end_incremental {*}$congestion_options
+  set stray [move_stray_congestion_reports $round_start $::congestion_report_names($round)]
+  puts "eco: round $round, congestion report files moved from other names: $stray"
   foreach {pattern edge} $straight_port_nets {
     straighten_port_guides $pattern $edge
   }
