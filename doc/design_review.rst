@@ -195,7 +195,7 @@ First full pass
 ---------------
 
 The first full pass (runs ``route2`` and ``route3``) was read against the
-requirements, and the findings below (FP-1 to FP-14) changed the floorplan,
+requirements, and the findings below (FP-1 to FP-15) changed the floorplan,
 the constraints and the flow. The RTL stayed as frozen.
 
 .. list-table::
@@ -335,3 +335,18 @@ the constraints and the flow. The RTL stayed as frozen.
      - The ECO stage repairs slew (a larger driver, else a buffer) and
        buffers clock sinks beyond 80 um of their leaf driver.
      - ``electrical`` and ``clocks`` in run ``route6``.
+   * - FP-15
+     - S
+     - From a clean checkout, the top's ECO stage stopped in its third
+       round (ODB-0269): the global router keeps a pointer to the
+       congestion report's file name, not a copy, and an incremental route
+       takes the name that was set when it was started, so a round wrote
+       its report under the freed bytes of the round before, which then
+       held a slash.
+     - Each round's report name is kept for the whole session and set
+       before ``global_route -start_incremental`` (``flow/eco.tcl``); a
+       report written under another name is still found by its content
+       and counted in the log.
+     - Run ``release1`` (``runs/release1.rst``): the three rounds write
+       their reports under their names, move none, and give the signed
+       ``eco.odb`` and ``final.odb`` byte for byte.

@@ -464,8 +464,10 @@ Not covered and open items
 
 - GDS and SPEF are not committed (7 and 14 MB each gzipped for the
   partition alone); ``make handoff`` rebuilds them into ``build/handoff``.
-- ``make signoff`` from a clean checkout has not been run; the figures come
-  from the databases that the README names.
+- ``make signoff`` from a clean checkout (run ``release1``) rebuilt every
+  level's databases byte for byte equal to the ones whose figures this note
+  gives; it needed one flow fix on the way (design review, FP-15). GDS
+  files matched with their header dates left out.
 - The Liberty views hold timing in function mode only. They have no power or
   leakage tables, no slew or capacitance limits on the ports, and give the
   supply pins as plain inputs. Their ``area`` is the standard-cell area, not

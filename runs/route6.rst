@@ -68,6 +68,9 @@ rounds. Its last command, renaming the third round's checkpoint to
 ran (OpenROAD reads the script as it goes) and was done by hand; the rounds
 and their reports ran as committed in 7a075da and b2ee89f, whose stage
 logic equals that of the later commit for a build that ends with no miss.
+The clean-checkout run ``release1`` built this stage with the flow of
+commit 9e6a618 and wrote the same ``eco.odb`` and ``final.odb`` byte for
+byte (``runs/release1.rst``).
 
 Sign-off, ``signoff run signoff/attn_engine.toml --record`` on this
 database (flow of commit 357d3d8, the partition's sign-off of this session

@@ -98,3 +98,12 @@ Runs that decided something have a record of their own beside this table.
      - 3,025 at global route, all on the north outputs, which get straight guides
      - 0 router, 0 deck
      - 3,073 own cells (19,965 placed cells)
+   * - ``release1``
+     - attn_head, attn_engine, attn_engine_eco
+     - ``make signoff`` from a clean checkout, sign-off with ``--release`` (SIGNOFF PASS at each level, see ``runs/release1.rst``)
+     - +18.8, +31.3, +31.3 (sign-off, SS, extracted)
+     - 0
+     - +15.5, +2.2, +2.2 (sign-off, FF, extracted)
+     - as ``route4`` and ``route6``; every database equal byte for byte
+     - 0 router, 0 deck
+     - as ``route4``, ``route6`` and ``eco1``
