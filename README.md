@@ -18,14 +18,14 @@ the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 Figures of `attn_head` come from its sign-off on the database of run
-`route4` (`runs/route4.rst`), whose tree and routing stages the flow of
-commit 9b0f792 rebuilt byte for byte; those of `attn_engine` from its
-sign-off on run `route6` (`runs/route6.rst`), built from synthesis by the
-flow of commit 357d3d8 on that partition; those of the I/O ECO revision
-from run `eco1` (`runs/eco_final.rst`) on that base. The sign-off runs of
-the partition and the top were made with the configuration of commit
-f840bd2, that of the ECO revision with the configuration of this README's
-commit. The RTL is that of commit d233155.
+`route4` (`runs/route4.rst`), those of `attn_engine` from its sign-off on
+run `route6` (`runs/route6.rst`), and those of the I/O ECO revision from
+run `eco1` (`runs/eco_final.rst`) on that base. Run `release1`
+(`runs/release1.rst`), `make signoff` from a clean checkout with the flow
+of commit 9e6a618, rebuilt all three databases byte for byte and gave the
+same sign-off figures; the release runs of `signoff run --release` were
+made on its databases with the configuration of commit 9e6a618. The RTL
+is that of commit d233155.
 
 | Target | Limit | `attn_head` (`route4`) | `attn_engine` (`route6`) |
 |---|---|---|---|
@@ -52,6 +52,9 @@ and bump lattice that the hand-off note states.
 
 ## Status
 
+Release 1.0 (see Release below). Every level is signed off and the
+pending list is empty.
+
 - `attn_head` is signed off: SIGNOFF PASS, 30 checks, including the
   committed hand-off views (`rebuilt`).
 - `attn_engine` is signed off: SIGNOFF PASS, 30 checks, with an empty
@@ -67,26 +70,52 @@ and bump lattice that the hand-off note states.
   `equiv` against the unchanged RTL, and `levels` on the unchanged
   partition. It moves the `m_axis_` pins to the east edge and the
   `m_axis_tready` chain beside them: 1 cell resized and 3 moved, 5 of at
-  most 1,996 by `scripts/check_eco.py`; setup +31.3 ps at SS and hold
-  +2.2 ps at FF with the ECO's budgets; flat timing passes
-  (`runs/eco_final.rst`).
+  most 1,996 by `scripts/check_eco.py` (which counts the resized cell as
+  moved too); setup +31.3 ps at SS and hold +2.2 ps at FF with the ECO's
+  budgets; flat timing passes (`runs/eco_final.rst`).
 - Hand-off: the views of each level are in `handoff/` (LEF, Liberty at SS,
   TT and FF, SDC per mode, gzipped netlist, scan chains, pin table); GDS and
   SPEF are too large to commit and `make handoff` rebuilds them.
-- `signoff run --release` passes at every level on these databases
-  (commit 92a0eb3): `attn_head` 30 checks, `attn_engine` 31 and
-  `attn_engine_eco` 32, the recorded figures within 2% of
-  `runs/signoff.csv`.
-- Not done: `make signoff` from a clean checkout (a full rebuild of both
-  levels and both revisions, several hours) has not been run, so
-  reproduction rests on the partition's identity rebuild of its tree and
-  routing stages and on the stage logs. Release 1.0 is therefore not
-  declared.
-- CI: `.ci/run` with an empty HOME in a clean clone of commit a695aff
-  printed `ci: 5 passed, 0 failed`.
-- The top's database passed through a hand step: the ECO stage's last
-  command (renaming its last round's checkpoint) was done by hand after
-  the script was edited while it ran (`runs/route6.rst`).
+- Reproduction: `make signoff` from a clean checkout (run `release1`)
+  rebuilt every stage's database of the three levels equal byte for byte to
+  the signed ones, after one flow fix found on the way (the ECO stage
+  stopped on the global router's stale report name, design review FP-15).
+  The hand step that the top's database had passed through (the ECO
+  stage's last rename, `runs/route6.rst`) is therefore no longer needed.
+- CI: `.ci/run` with an empty HOME in a clean clone of commit 9e6a618
+  printed `ci: 5 passed, 0 failed` in about 13 minutes.
+- Weak points and open items: port-register skew of the top is 52.0 ps against 53.6 ps, close
+  to its limit; SRAM timing rests on typical-only views with a 10% derate;
+  the top's IR figure assumes the SoC's mesh and bump lattice that the
+  hand-off note states; the SDC files need the sign-off command's
+  procedures, and no plain SDC for the SoC is written; five mutants survive
+  at the partition and six at the top, within the bars, with no stimulus
+  found that shows them and no proof that none can (`runs/mutants.rst`).
+  The hand-off note lists what its views leave out (Not covered and open
+  items).
+
+## Release
+
+Release 1.0 is commit 9e6a618 with the records and notes that follow it
+up to this README's commit, which change no flow, constraint or
+configuration file. Its databases are those of run `release1`
+(`runs/release1.rst`): `make signoff` from a clean checkout, equal byte
+for byte to the signed ones of runs `route4`, `route6` and `eco1`.
+`signoff run --release` on them, in this checkout with the locked limits
+beside it:
+
+| Level | Verdict | Setup, SS | Hold, FF | Power | Record |
+|---|---|---|---|---|---|
+| `attn_head` | SIGNOFF PASS, 30 checks | +18.8 ps | +15.5 ps | 30.9 mW | 15 of 15 figures within 2% |
+| `attn_engine` | SIGNOFF PASS, 31 checks | +31.3 ps | +2.2 ps | 143.0 mW | 16 of 16 figures within 2% |
+| `attn_engine_eco` | SIGNOFF PASS, 32 checks | +31.3 ps | +2.2 ps | 143.0 mW | 16 of 16 figures within 2% |
+
+The own checks passed in the same run: floorplan at both levels, scan shift
+through every chain, the reset simulation, flat timing in both modes at SS
+and FF (func setup +17.1 ps, hold +2.2 ps), the clock report, and the ECO
+revision's checks (instance budget 5 of 1,996, budgets, east pins and
+order, flat timing). The survivors of the mutant draw are listed with our
+reasons in `runs/mutants.rst`; no stimulus was found that shows them.
 
 ## Building
 
