@@ -151,3 +151,10 @@ minutes.
 
 Not done in this run: ``--seed`` draws of other mutants, and a second
 clean run from commit 9e6a618 without the restart.
+
+``flow/global_route.tcl`` still gives ``global_route -end_incremental`` a
+temporary report name. There the incremental route starts on the
+database of the stage's full route, whose report name is a variable that
+lives for the session, so the router does not set itself up again and the
+temporary name is never read. This rests on reading the router's code and
+on both runs passing; it was not changed or tested on its own.
