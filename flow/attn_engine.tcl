@@ -135,6 +135,12 @@ set hold_macro_margins {
   attn_head 2
 }                                       ;# master, ps beyond hold_margin
 
+# The tree left three sinks 95 to 99 um from their leaf buffers; the
+# farthest read 75.4 ps of clock slew at TT against 60 ps at sign-off. The
+# tree stage gives every register and clock gate beyond 80 um a buffer of
+# its own, and the ECO stage gives any sink still beyond it a buffer halfway.
+set clock_sink_reach 80                 ;# um, a clock sink's distance from its leaf driver
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -156,8 +162,4 @@ set allow_congestion 1
 set eco_setup_margin 0                  ;# ps
 set eco_hold_margin 2                   ;# ps
 set eco_rounds 3
-# The tree left three sinks 95 to 99 um from their leaf buffers; the
-# farthest read 75.4 ps of clock slew at TT against 60 ps at sign-off, so
-# the ECO stage gives every sink beyond 80 um a buffer halfway.
-set clock_sink_reach 80                ;# um, a clock sink's distance from its leaf driver
 set slew_buffer BUFx4f_ASAP7_75t_L     ;# drives a net that no size of its driver brings under the slew limit

@@ -91,14 +91,14 @@ proc best_tap {nets x y target} {
   set best_score 1e30
   foreach net $nets {
     # The root net is driven by the clock port, so a load stands in for its
-    # driver there.
+    # driver there. A tap never feeds from another tap.
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set driver [lindex [lmap load [$net getITerms] {
-        expr {[string match clkbuf_macro_* [[$load getInst] getName]] ? [continue] : $load}
+        expr {[regexp {^clkbuf_(macro|port)_} [[$load getInst] getName]] ? [continue] : $load}
       }] 0]
     }
-    if {$driver eq "" || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+    if {$driver eq "" || [regexp {^clkbuf_(macro|port)_} [[$driver getInst] getName]]} {
       continue
     }
     set box [[$driver getInst] getBBox]
@@ -203,6 +203,12 @@ detailed_placement
 # net of its own gating branch whose arrival best gives it the mean, as the
 # macros are, and keeps it only if that brings it nearer. The branch is found by walking up from its leaf through
 # clock buffers and inverters to a clock gate or the port.
+# Any register or clock gate farther than clock_sink_reach from its leaf
+# driver gets such a buffer too, aimed at the mean for a port register and
+# at its present arrival for the others, and keeps it if that leaves the
+# sink within the tolerance. The tree left two partition reset registers
+# and a clock gate 95 to 99 um from their leaf, and the ECO stage's buffer
+# halfway then made one reset register 52 ps late.
 proc branch_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -219,6 +225,17 @@ proc branch_root {net} {
     }
     set net [$input getNet]
   }
+}
+
+proc leaf_distance {iterm} {
+  global dbu
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set a [[$driver getInst] getBBox]
+  set b [[$iterm getInst] getBBox]
+  return [expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / $dbu}]
 }
 
 proc port_registers {} {
@@ -280,10 +297,38 @@ if {[info exists port_register_tolerance]} {
   }
   puts "port register mean latency at SS: $port_mean ps"
   set checked [expr {[llength $candidates] / 4}]
+  set wanted {}
   foreach {inst iterm clock arrival} $candidates {
     set target [dict get $port_mean $clock]
-    if {abs($arrival - $target) <= $port_register_tolerance} {
+    set far [expr {[leaf_distance $iterm] > $clock_sink_reach}]
+    if {abs($arrival - $target) > $port_register_tolerance || $far} {
+      lappend wanted $inst $iterm $target $arrival $far $iterm
+    }
+  }
+
+  # Other registers and clock gates beyond the reach are tapped for the
+  # arrival that they have now. A clock gate is judged at its gated output,
+  # because the tap's sharper slew makes the gate itself faster.
+  set port_insts [lmap {inst iterm clock arrival} $candidates {set inst}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $inst in $port_insts} {
       continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [leaf_distance $iterm] <= $clock_sink_reach} {
+      continue
+    }
+    set reference [$inst findITerm GCLK]
+    if {$reference eq "NULL"} {
+      set reference $iterm
+    }
+    set arrival [pin_arrival $reference]
+    lappend wanted $inst $iterm $arrival $arrival 1 $reference
+  }
+
+  foreach {inst iterm target arrival far reference} $wanted {
+    if {$far} {
+      puts [format "%s: %.1f um from its leaf driver" [$inst getName] [leaf_distance $iterm]]
     }
     set nets [tree_nets [branch_root [$iterm getNet]]]
     set box [$inst getBBox]
@@ -299,29 +344,32 @@ if {[info exists port_register_tolerance]} {
     [$buffer findITerm A] connect [best_tap $nets $x $y $target]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend port_taps $iterm $buffer $nets $target $arrival $leaf
+    lappend port_taps $iterm $buffer $nets $target $arrival $leaf $far $reference
     incr index
   }
   estimate_parasitics -placement
-  foreach {iterm buffer nets target arrival leaf} $port_taps {
+  foreach {iterm buffer nets target arrival leaf far reference} $port_taps {
     set input [$buffer findITerm A]
     set tap_driver [[$input getNet] getFirstOutput]
     if {$tap_driver eq "NULL"} {
       set tap_driver $input
     }
-    set stage [expr {[pin_arrival $iterm] - [pin_arrival $tap_driver]}]
+    set stage [expr {[pin_arrival $reference] - [pin_arrival $tap_driver]}]
     lassign [$buffer getLocation] x y
     $input disconnect
     $input connect [best_tap $nets $x $y [expr {$target - $stage}]]
   }
   estimate_parasitics -placement
 
-  # A tap that does not bring its register nearer to the mean is taken out.
+  # A tap that does not bring its register nearer to the mean is taken out,
+  # unless the register is far from its leaf and the tap keeps it within
+  # the tolerance.
   set kept 0
-  foreach {iterm buffer nets target arrival leaf} $port_taps {
-    set now [pin_arrival $iterm]
+  set far_left 0
+  foreach {iterm buffer nets target arrival leaf far reference} $port_taps {
+    set now [pin_arrival $reference]
     set name [[$iterm getInst] getName]
-    if {abs($now - $target) < abs($arrival - $target)} {
+    if {abs($now - $target) < abs($arrival - $target) || ($far && abs($now - $target) <= $port_register_tolerance)} {
       puts [format "%s from %s: %.1f ps at SS, was %.1f, target %.1f ps" $name \
         [[[$buffer findITerm A] getNet] getName] $now $arrival $target]
       incr kept
@@ -332,10 +380,12 @@ if {[info exists port_register_tolerance]} {
       odb::dbNet_destroy $tap_net
       $iterm connect $leaf
       puts [format "%s: left on its leaf, a tap gave %.1f ps against %.1f" $name $now $arrival]
+      incr far_left $far
     }
   }
   estimate_parasitics -placement
-  puts "port registers: $checked checked, $kept of [expr {[llength $port_taps] / 6}] beyond $port_register_tolerance ps of the mean kept a buffer of their own"
+  puts "port registers: $checked checked; $kept of [expr {[llength $port_taps] / 8}] clock sinks beyond $port_register_tolerance ps\
+    of the mean or $clock_sink_reach um of their leaf kept a buffer of their own, $far_left left beyond $clock_sink_reach um"
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
 }
@@ -436,7 +486,14 @@ if {[info exists hold_macro_margins]} {
     puts "hold margin of $pattern: $hold_margin + $extra ps on [llength $pins] clock pins"
   }
 }
+
+# Hold cells are RVT from the start, since they only add delay and RVT
+# leaks least, so leakage recovery has none of them to swap. The LVT and
+# SLVT buffers and delay cells are barred for hold repair alone.
+set fast_hold_cells [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
+set_dont_use $fast_hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $fast_hold_cells
 if {[llength $widened] > 0} {
   unset_clock_uncertainty -hold $widened
 }

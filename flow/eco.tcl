@@ -174,6 +174,8 @@ proc read_slew_violators {report} {
 # are trunks of their own) farther than clock_sink_reach (um, Manhattan)
 # from the driver of their clock net. The tree builder put one partition reset
 # register 98 um from its leaf buffer, and its clock slew missed the limit.
+# The top's tree stage gives every such sink a buffer of its own, aimed at
+# its arrival, so a buffer here is a fallback that moves the arrival.
 proc far_clock_sinks {} {
   global block clock_sink_reach
   set dbu [$block getDbUnitsPerMicron]

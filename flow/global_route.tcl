@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# With -end_incremental the router writes its congestion report under a
-# name of stray bytes in the working folder, not under the name given. Such
-# files written since the stage began are moved to the report's place.
+# The global router keeps a pointer to the congestion report's name, not a
+# copy, so a name given as a temporary value is freed when the command
+# returns and a later route writes under stray bytes. The incremental
+# route's name is therefore kept in a variable for the session and set
+# before -start_incremental. As a fallback, report files written since the
+# stage began under another name are found by content and moved to the
+# report's place.
 proc move_stray_congestion_reports {since target} {
   set found 0
   foreach name [glob -nocomplain -types f -directory [pwd] -tails * .*] {
@@ -69,15 +73,26 @@ foreach net $held_nets {
 free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold cells are RVT from the start, since they only add delay and RVT
+# leaks least, so leakage recovery has none of them to swap. The LVT and
+# SLVT buffers are barred for hold repair alone.
+set fast_hold_cells [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+set_dont_use $fast_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $fast_hold_cells
+
+set incremental_report [file join $report_dir congestion_incremental.rpt]
+grt::set_congestion_report_file $incremental_report
 global_route -start_incremental
 if {[info exists legalize_displacement]} {
   detailed_placement -max_displacement $legalize_displacement
 } else {
   detailed_placement
 }
-global_route -end_incremental -congestion_report_file [file join $report_dir congestion_incremental.rpt] {*}$congestion_options
-move_stray_congestion_reports $stage_start [file join $report_dir congestion_incremental.rpt]
+global_route -end_incremental -congestion_report_file $incremental_report {*}$congestion_options
+set stray [move_stray_congestion_reports $stage_start $incremental_report]
+puts "congestion report files moved from other names: $stray"
 set_case_analysis 0 [get_ports scan_en]
 foreach net $held_nets {
   unset_dont_touch [get_nets [$net getName]]
