@@ -220,6 +220,7 @@ signoff: final
 	$(SIGNOFF) run signoff/attn_head.toml --out build/signoff/attn_head
 	$(SIGNOFF) run signoff/attn_engine.toml --out build/signoff/attn_engine
 	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(MAKE) handoff-check
 	$(MAKE) eco-check
 	$(MAKE) project-checks
 
@@ -294,52 +295,91 @@ clean-engine:
 
 # HAND-OFF
 # Every level's views for chip integration go to build/handoff/LEVEL: GDS,
-# netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the
-# scan chains and the pin table. Each corner's Liberty and SPEF come from an
-# OpenROAD session of their own. The top's Liberty is gzipped, because each
-# corner is over 500 kB. handoff-views copies the small views (LEF, Liberty,
-# SDC, the gzipped netlist, the scan chains and the pin table) into the
-# committed handoff/LEVEL. GDS and SPEF stay in build/handoff: gzipped they
-# are 7 and 14 MB each for the partition alone, too large to commit, and
-# make handoff rebuilds them.
+# netlist, LEF, Liberty and SPEF at SS, TT and FF, Liberty of shift mode at
+# the same corners, the SDC of each mode, the scan chains and the pin table.
+# Each corner's Liberty and SPEF come from an OpenROAD session of their own.
+# The top's Liberty is gzipped, because each corner is over 500 kB.
+# handoff-views copies the small views (LEF, Liberty, SDC, the gzipped
+# netlist, the scan chains and the pin table) into the committed
+# handoff/LEVEL. GDS and SPEF stay in build/handoff: gzipped they are 7 and
+# 14 MB each for the partition alone, too large to commit, and make handoff
+# rebuilds them.
 HANDOFF := build/handoff
 HANDOFF_COMMITTED := handoff
 HANDOFF_SOURCE ?= build
 HANDOFF_LEVELS := attn_head attn_engine attn_engine_eco
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+HANDOFF_MEASURED := $(HANDOFF)/measured
+TCLSH ?= tclsh
 handoff_lib = $(if $(filter attn_head,$(1)),lib,lib.gz)
 handoff_block = $(patsubst %_eco,%,$(1))
-handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(call handoff_lib,$(1))) \
+handoff_partition_view = $(if $(filter attn_head,$(1)),,$(HANDOFF)/attn_head/attn_head_$(2).lib)
+handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(call handoff_lib,$(1)) \
+	$(HANDOFF)/$(1)/$(1)_shift_$(corner).$(call handoff_lib,$(1))) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/$(1).v.gz \
 	$(HANDOFF)/$(1)/$(1)_scan_chains.txt $(HANDOFF)/$(1)/pins.rst
 handoff_files = $(call handoff_views,$(1)) $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/$(1)_scan_chains.txt $(HANDOFF)/$(1)/pins.rst
+handoff_measures = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MEASURED)/$(1)_$(mode)_$(2).txt)
 
-.PHONY: handoff handoff-views $(addprefix handoff-,$(HANDOFF_LEVELS)) $(addprefix handoff-views-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-views handoff-check checks-negative-handoff $(addprefix handoff-,$(HANDOFF_LEVELS)) \
+	$(addprefix handoff-views-,$(HANDOFF_LEVELS)) $(addprefix handoff-check-,$(HANDOFF_LEVELS))
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
+# Clock arrivals, input slews and leakage of one mode and corner, timed on
+# the final netlist and SPEF with the project SDC:
+# $(call handoff_measure,level,mode,corner).
+define handoff_measure
+$(HANDOFF_MEASURED)/$(1)_$(2)_$(3).txt: $(HANDOFF_SOURCE)/$(1)/final.v $(HANDOFF_SOURCE)/$(1)/final.spef \
+		$(SDC_DIR)/$(1)_$(2).sdc $(SDC_DIR)/$(call handoff_block,$(1))_$(2).sdc scripts/handoff_measure.tcl flow/libs.tcl \
+		$(call handoff_partition_view,$(1),$(3))
+	mkdir -p $(HANDOFF_MEASURED) $(HANDOFF)/logs
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_SOURCE=$(HANDOFF_SOURCE) PARTITION_VIEWS=$(HANDOFF)/attn_head OUT=$$@ \
+		$(STA) -no_splash -exit scripts/handoff_measure.tcl > $(HANDOFF)/logs/$(1)_measure_$(2)_$(3).log
+endef
+
 # One corner's session: $(call handoff_corner,level,corner). The top also
-# reads the partition's Liberty of that corner.
+# reads the partition's Liberty of that corner. The Liberty view then gets
+# its supply pins, port limits and leakage.
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).$(call handoff_lib,$(1)) $(if $(filter ss,$(2)),$(HANDOFF)/$(1)/$(1).lef) &: \
 		$(HANDOFF_SOURCE)/$(1)/final.odb $(HANDOFF_SOURCE)/$(1)/final.spef $(SDC_DIR)/$(1)_func.sdc flow/abstract.tcl $(COMMON) \
-		$(if $(filter attn_head,$(1)),,$(HANDOFF_SOURCE)/attn_head/attn_head_$(2).lib)
+		$(if $(filter attn_head,$(1)),,$(HANDOFF_SOURCE)/attn_head/attn_head_$(2).lib) \
+		$(call handoff_measures,$(1),$(2)) scripts/handoff_liberty.py signoff/$(1).toml
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	DESIGN=$(1) CORNERS=$(2) BUILD_ROOT=$(HANDOFF_SOURCE) PARTITION_ROOT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF)/$(1) \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF)/logs/$(1)_$(2).log flow/abstract.tcl
-	sed -i '1i /* Generated by make handoff from the routed database of $(1) and its SPEF (flow/abstract.tcl). */' $(HANDOFF)/$(1)/$(1)_$(2).lib
+	$(PYTHON) scripts/handoff_liberty.py $(HANDOFF)/$(1)/$(1)_$(2).lib --measured $(call handoff_measures,$(1),$(2)) \
+		--signoff signoff/$(1).toml --source "make handoff from the routed database of $(1) and its SPEF (flow/abstract.tcl)"
 	$(if $(filter lib.gz,$(call handoff_lib,$(1))),gzip -n -9 -f $(HANDOFF)/$(1)/$(1)_$(2).lib)
 	$(if $(filter ss,$(2)),sed -i '1i # Generated by make handoff from the routed database of $(1) (flow/abstract.tcl).' $(HANDOFF)/$(1)/$(1).lef)
 endef
 
-# Copies of the build and the constraints. An SDC that sources another of the
-# project's SDC files gets it inlined, so that each mode is one file.
+# Shift mode's timing view of one corner, for the SoC's test mode:
+# $(call handoff_shift,level,corner).
+define handoff_shift
+$(HANDOFF)/$(1)/$(1)_shift_$(2).$(call handoff_lib,$(1)): $(HANDOFF_SOURCE)/$(1)/final.odb $(HANDOFF_SOURCE)/$(1)/final.spef \
+		$(SDC_DIR)/$(1)_shift.sdc $(SDC_DIR)/$(call handoff_block,$(1))_shift.sdc flow/abstract.tcl $(COMMON) \
+		$(if $(filter attn_head,$(1)),,$(HANDOFF_SOURCE)/attn_head/attn_head_$(2).lib) \
+		$(call handoff_measures,$(1),$(2)) scripts/handoff_liberty.py signoff/$(1).toml
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+	DESIGN=$(1) MODE=shift CORNERS=$(2) BUILD_ROOT=$(HANDOFF_SOURCE) PARTITION_ROOT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF)/$(1) \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(HANDOFF)/logs/$(1)_shift_$(2).log flow/abstract.tcl
+	$(PYTHON) scripts/handoff_liberty.py $(HANDOFF)/$(1)/$(1)_shift_$(2).lib --measured $(call handoff_measures,$(1),$(2)) \
+		--signoff signoff/$(1).toml --source "make handoff from the routed database of $(1) in shift mode (flow/abstract.tcl)"
+	$(if $(filter lib.gz,$(call handoff_lib,$(1))),gzip -n -9 -f $(HANDOFF)/$(1)/$(1)_shift_$(2).lib)
+endef
+
+# Copies of the build, and the plain SDC of each mode, whose port budgets
+# carry the measured clock arrivals as numbers.
 define handoff_level
 handoff-$(1): $(call handoff_files,$(1))
 
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_measure,$(1),$(mode),$(corner)))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_shift,$(1),$(corner))))
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE)/$(1)/final.gds
 	mkdir -p $(HANDOFF)/$(1)
@@ -363,20 +403,58 @@ $(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF_SOURCE)/$(1)/final.odb
 	echo '# Generated by placement (flow/scan_stitch.tcl): per chain its clock, ports and length, then its flops in shift order.' > $$@
 	cat $(HANDOFF_SOURCE)/$(call handoff_block,$(1))/scan_chains.txt >> $$@
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_DIR)/$(1)_%.sdc $(SDC_DIR)/$(call handoff_block,$(1))_%.sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_DIR)/$(1)_%.sdc $(SDC_DIR)/$(call handoff_block,$(1))_%.sdc scripts/handoff_sdc.tcl \
+		$(HANDOFF_MEASURED)/$(1)_%_ss.txt $(HANDOFF_MEASURED)/$(1)_%_ff.txt
 	mkdir -p $(HANDOFF)/$(1)
-	echo '# Generated by make handoff from $$<, with the project SDC files that it sources inlined.' > $$@
-	awk '/^source \[file join \[file dirname \[info script\]\] / { file = $$$$NF; sub(/\]$$$$/, "", file); \
-		while ((getline line < ("$(SDC_DIR)/" file)) > 0) print line; next } { print }' $$< >> $$@
+	LEVEL=$(1) MODE=$$* SLOW=$(HANDOFF_MEASURED)/$(1)_$$*_ss.txt FAST=$(HANDOFF_MEASURED)/$(1)_$$*_ff.txt OUT=$$@ \
+		$(TCLSH) scripts/handoff_sdc.tcl
 
 $(HANDOFF)/$(1)/pins.rst: $(HANDOFF_SOURCE)/$(1)/final.odb scripts/pin_table.tcl
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	DB=$$< OUT=$$@ $(OPENROAD) -exit -no_init -no_splash -log $(HANDOFF)/logs/$(1)_pins.log scripts/pin_table.tcl
+
+# The views alone, timed by sta in both modes, against the level's last
+# sign-off report.
+handoff-check-$(1): $(call handoff_files,$(1)) $(if $(filter attn_head,$(1)),,$(foreach corner,ss ff,$(HANDOFF)/attn_head/attn_head_$(corner).lib)) \
+		scripts/check_handoff.py scripts/handoff_timing.tcl
+	$(PYTHON) scripts/check_handoff.py $(1) --views $(HANDOFF)/$(1) --partition-views $(HANDOFF)/attn_head \
+		--report build/signoff/$(1)/report.json --work $(HANDOFF)/check
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 handoff-views: $(addprefix handoff-views-,$(HANDOFF_LEVELS))
+
+handoff-check: checks-negative-handoff $(addprefix handoff-check-,$(HANDOFF_LEVELS))
+
+# The hand-off checks on their bad inputs. The partition's plain SDC with
+# its budgets counted from the clock source, as a timer without the mean
+# arrival would read them, must miss sign-off's port slacks, and a report
+# that is not there must fail. An SoC driver and load beyond the partition
+# view's limits must be reported.
+HANDOFF_CASES := build/checks/handoff
+checks-negative-handoff: $(call handoff_files,attn_head) scripts/check_handoff.py scripts/handoff_timing.tcl \
+		scripts/check_handoff_limits.tcl tests/cases/handoff_clock_source.sed tests/cases/handoff_soc.v \
+		tests/cases/handoff_soc_signed.sdc tests/cases/handoff_soc_overload.sdc
+	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/attn_head
+	ln -s $(abspath $(HANDOFF))/attn_head/attn_head.v $(abspath $(HANDOFF))/attn_head/attn_head_ss.spef \
+		$(abspath $(HANDOFF))/attn_head/attn_head_ff.spef $(HANDOFF_CASES)/attn_head/
+	for mode in func shift; do \
+	  sed -f tests/cases/handoff_clock_source.sed $(HANDOFF)/attn_head/attn_head_$$mode.sdc > $(HANDOFF_CASES)/attn_head/attn_head_$$mode.sdc || exit 1; \
+	done
+	! $(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF_CASES)/attn_head --report build/signoff/attn_head/report.json \
+		--work $(HANDOFF_CASES)/work > $(HANDOFF_CASES)/clock_source.log
+	grep -q "^func   ss     setup  worst output port .*FAIL$$" $(HANDOFF_CASES)/clock_source.log
+	grep -q "^func   ff     hold   worst output port .*FAIL$$" $(HANDOFF_CASES)/clock_source.log
+	! $(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF)/attn_head --report $(HANDOFF_CASES)/no_report.json \
+		--work $(HANDOFF_CASES)/work > $(HANDOFF_CASES)/no_report.log
+	grep -q "^FAIL: .*no_report.json is missing$$" $(HANDOFF_CASES)/no_report.log
+	LIBERTY=$(HANDOFF)/attn_head/attn_head_ss.lib SDC=tests/cases/handoff_soc_signed.sdc \
+		$(STA) -no_splash -exit scripts/check_handoff_limits.tcl > $(HANDOFF_CASES)/soc_signed.log
+	! LIBERTY=$(HANDOFF)/attn_head/attn_head_ss.lib SDC=tests/cases/handoff_soc_overload.sdc \
+		$(STA) -no_splash -exit scripts/check_handoff_limits.tcl > $(HANDOFF_CASES)/soc_overload.log
+	grep -q "^max slew violations: [1-9]" $(HANDOFF_CASES)/soc_overload.log
+	grep -q "^max capacitance violations: [1-9]" $(HANDOFF_CASES)/soc_overload.log
 
 # ECO REVISION
 # The I/O ECO is a script on the signed base database and the unchanged
@@ -409,6 +487,7 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn
 # that the edit budget is taken against.
 eco-signoff: eco-final
 	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(MAKE) handoff-check
 	$(MAKE) eco-check
 
 # The edit budget, budgets, pins and order, then flat timing of the revision

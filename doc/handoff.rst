@@ -68,14 +68,17 @@ fresh build.
      - Abstract
      - yes
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing model per corner, gzipped (``.lib.gz``) for the two top
-       revisions, whose models are over 500 kB each
+     - Timing model of function mode per corner, gzipped (``.lib.gz``) for
+       the two top revisions, whose models are over 500 kB each
+     - yes
+   * - ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``, ``LEVEL_shift_ff.lib``
+     - Timing model of shift mode per corner, gzipped for the top revisions
      - yes
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - Parasitics per corner
      - no
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints per mode, with any project SDC that they source inlined
+     - Plain constraints per mode (see Timing views and constraints)
      - yes
    * - ``LEVEL_scan_chains.txt``
      - Scan chains with their flops in shift order
@@ -114,6 +117,102 @@ the level above. The corners are the kit's libraries:
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
 the same parasitics and differ only in their date line. The process corner
 lies in the cell libraries alone.
+
+Timing views and constraints
+----------------------------
+
+The SDC files of the hand-off are plain SDC, written by
+``scripts/handoff_sdc.tcl`` from the project's SDC of the level and mode.
+They use no procedure of the sign-off tools and source no other file, so
+``sta`` reads them with only the kit's Liberty, the partition's Liberty view
+(at the top), the netlist and the SPEF, in this order:
+
+#. the kit's standard-cell Liberty of the corner and the SRAM views
+   (``fakeram_256x64`` in the partition, ``fakeram7_64x256`` and
+   ``fakeram7_256x32`` at the top),
+#. at the top, the partition's view ``attn_head_CORNER.lib`` from
+   ``handoff/attn_head``, since the top's netlist holds the four copies as
+   instances of it,
+#. ``LEVEL.v``, linked as ``attn_head`` or ``attn_engine`` (the ECO revision
+   keeps the base's module name),
+#. ``LEVEL_CORNER.spef`` and ``LEVEL_MODE.sdc``.
+
+Sign-off counts every port budget from the mean arrival of the budget's clock
+at the block's registers. In the plain SDC each input and output delay is
+the budget with the clock's arrival written in as a number, against the
+clock itself: the arrival is added to an input delay and taken from an output
+delay. The arrival is the one that sign-off's own timing takes at the
+register nearest the mean, late at SS in every maximum delay, where setup is
+signed, and early at FF in every minimum delay, where hold is signed. Each
+SDC states the arrivals in a comment above its first budget, and each delay
+carries its budget in a comment at the end of its line. Setup at FF and hold
+at SS need that corner's own arrival, which the same comment gives, because
+the corners' arrivals differ by about 100 to 120 ps in the partition and an
+output would be timed optimistic by that much. The 5% OCV derates, the 10%
+derate on the typical-only SRAM views, the clocks, uncertainties, case
+analysis and every exception with its reason are those of the project's SDC.
+
+``make handoff-check`` reads the views so, with ``sta`` and nothing else, in
+both modes, and compares the setup figures at SS and the hold figures at FF
+with the level's last sign-off report (``build/signoff/LEVEL/report.json``).
+It compares the worst slack and the worst slack at an output port within
+1 ps, and prints the worst slack from an input port, which the report does
+not give. It also checks its own bad inputs first: the partition's SDC with
+the arrivals taken out must miss sign-off's port slacks, a missing report
+must fail, and an SoC driver and load beyond the view's limits must be
+reported. On the partition's final database the check gave:
+
+=====  ======  =================  ========  ========  ==========
+Mode   Corner  Figure             Views     Sign-off  Difference
+=====  ======  =================  ========  ========  ==========
+func   SS      setup WNS          18.79     18.79     0.00
+func   SS      worst output port  114.44    114.43    0.01
+func   FF      hold WNS           15.46     15.46     0.00
+func   FF      worst output port  39.08     39.08     0.00
+shift  SS      setup WNS          753.33    753.33    0.00
+shift  SS      worst output port  2346.49   2346.50   -0.01
+shift  FF      hold WNS           15.46     15.46     0.00
+shift  FF      worst output port  39.08     39.08     0.00
+=====  ======  =================  ========  ========  ==========
+
+All figures are in ps, and the shift setup WNS is a port path (from
+``scan_en``). The arrival is measured with the macros left out of the mean,
+as sign-off does. With the SRAMs counted in, the register nearest the mean
+was another one and the port slacks moved by 0.7 ps. The two top revisions
+have not been checked on their final databases yet.
+
+Each Liberty view is written by ``write_timing_model`` in a session of its
+own and completed by ``scripts/handoff_liberty.py`` with the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Value
+   * - ``voltage_map``, ``pg_pin`` ``VDD`` and ``VSS``
+     - The corner's supply (0.63, 0.70 or 0.77 V) and ground, with
+       ``related_power_pin`` and ``related_ground_pin`` on every signal pin
+   * - ``max_transition`` on every input
+     - The slew that sign-off's port driver (``BUFx2_ASAP7_75t_L``) gives
+       that port at the corner, raised by at least 0.5 ps to a whole
+       picosecond, because the same driver into the view's lumped pin
+       capacitance reads up to 0.3 ps more than into the extracted port net
+   * - ``max_capacitance`` on every output
+     - Sign-off's output load of 10 fF plus the pin's own capacitance, which
+       the timer counts into the load that it holds to the limit
+   * - ``cell_leakage_power``
+     - The timer's leakage of the level at the corner: standard cells, SRAM
+       views and, at the top, the partitions' own figure from their views
+
+An SoC driver or load that breaks these limits is timed outside what the
+block was signed with, and the SoC's timer reports it as a slew or
+capacitance violation at the block's pin.
+
+The shift views are written from the shift SDC, with both clocks at 10 ns
+and ``scan_en`` timed as an input. They give the arcs of ``scan_en``,
+``scan_in`` and ``scan_out`` against the clocks of the scan chains, which the
+function views leave out or give at the function period. The SoC's test
+mode reads them in place of the function views.
 
 Pins
 ----
@@ -468,14 +567,12 @@ Not covered and open items
   level's databases byte for byte equal to the ones whose figures this note
   gives; it needed one flow fix on the way (design review, FP-15). GDS
   files matched with their header dates left out.
-- The Liberty views hold timing in function mode only. They have no power or
-  leakage tables, no slew or capacitance limits on the ports, and give the
-  supply pins as plain inputs. Their ``area`` is the standard-cell area, not
-  the outline, which is in the LEF.
-- The SDC files source the sign-off command's clock-arrival procedures and
-  refer their budgets to a register clock pin inside the block, so they can
-  be read only where that command is installed. A plain SDC for the SoC has
-  not been written.
+- The Liberty views have no internal or switching power tables, only the
+  leakage. Their ``area`` is the standard-cell area, not the outline, which is
+  in the LEF.
+- The top is timed in shift mode with the partition's function view, as
+  sign-off times it, so the partitions' own ``scan_en`` arcs are not in the
+  top's shift views.
 - The top's ``ir`` analysis draws each partition's whole current at one node,
   not at its M6 pins, so the top's worst node is a partition's and the figure
   overstates the top's share by the spreading around that node.

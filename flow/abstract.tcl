@@ -26,14 +26,18 @@ open_checkpoint [file join $build_dir final.odb] $sdc_file
 read_spef [file join $build_dir final.spef]
 
 # VIEWS
-# The model includes source latency, which belongs to the level above.
+# The model includes source latency, which belongs to the level above. The
+# functional views keep their names, which the top's flow reads, and a view
+# of another mode carries the mode in its name. LEF and parasitics do not
+# depend on the mode and come with the functional views only.
 set_clock_latency -source 0 [all_clocks]
-set library [file join $view_dir ${design}_$corner.lib]
-write_timing_model -library_name ${design}_$corner $library
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set library [file join $view_dir $view_name.lib]
+write_timing_model -library_name $view_name $library
 puts "wrote $library"
 
 # LEF VIEW
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   # write_abstract_lef -bloat_occupied_layers covers every layer that the
   # level uses and drops the supply pins with it (M6 in the partition, M9 at
   # the top). The pins are put back from the database, and the cover of their
@@ -108,7 +112,7 @@ if {$corner eq "ss"} {
 # PARASITICS
 # Hand-off only. The kit has one set of extraction rules, so every corner's
 # SPEF comes from the same rules as final.spef.
-if {$handoff} {
+if {$handoff && $mode eq "func"} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
   set spef [file join $view_dir ${design}_$corner.spef]
