@@ -286,6 +286,22 @@ checks-negative:
 		--final-facts tests/cases/floorplan_bad_head_final.facts --chains tests/cases/floorplan_bad_chains.txt > build/checks/floorplan_bad_head.log
 	grep -q "^utilization .*FAIL$$" build/checks/floorplan_bad_head.log
 	grep -q "^slvt share final .*FAIL$$" build/checks/floorplan_bad_head.log
+	! $(PYTHON) scripts/scan_shift.py spare_case --netlist tests/cases/scan_shift_spare.v --chains tests/cases/scan_shift_spare.txt --work build/checks/spare_case > build/checks/spare_case.log
+	grep -q "^chain  0 .*PASS$$" build/checks/spare_case.log
+	grep -q "^scan coverage .* 1 spare flops off the chains, 0 spare flops on a chain, 1 other scan flops off the chains (stray_reg)  FAIL$$" build/checks/spare_case.log
+	! $(PYTHON) scripts/check_floorplan.py attn_head --facts tests/cases/floorplan_bad_head.facts \
+		--final-facts tests/cases/floorplan_bad_spares.facts --chains tests/cases/floorplan_bad_chains.txt > build/checks/floorplan_bad_spares.log
+	grep -q "^spare mix .*(1: no OAI22)  FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare vt .*(spare_1_nand)  FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare reach .*FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare ties .*(spare_0_nand/B from FAx1_ASAP7_75t_L)  FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare outputs .*(spare_0_buffer_0/Y drives 1)  FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare dont_touch .*(spare_1_inverter_0 free)  FAIL$$" build/checks/floorplan_bad_spares.log
+	grep -q "^spare halos .*FAIL$$" build/checks/floorplan_bad_spares.log
+	! $(PYTHON) scripts/check_floorplan.py attn_engine --facts tests/cases/floorplan_bad_spares_engine.facts \
+		--chains tests/cases/floorplan_bad_chains.txt > build/checks/floorplan_bad_spares_engine.log
+	grep -q "^spare keep-out .*FAIL$$" build/checks/floorplan_bad_spares_engine.log
+	grep -q "^spare channel .*(spare_north0_buffer_0, .*FAIL$$" build/checks/floorplan_bad_spares_engine.log
 
 clean-head:
 	rm -rf $(HEAD)

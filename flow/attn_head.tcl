@@ -43,6 +43,13 @@ set straight_port_nets {}
 # pin, spread over this many rows at the edge.
 set scan_end_rows 3
 
+# SPARE CELLS
+# Clusters of flow/spares.tcl, placed after scan stitching. Their number is
+# the given share of the level's instances, and every logic cell must have
+# one within the reach.
+set spare_share 0.01
+set spare_reach 25.0                    ;# um, center to center
+
 # TAPS
 set tap_distance 25
 set row_min_width 2.0

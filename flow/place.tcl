@@ -170,6 +170,11 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
   open_checkpoint [file join $build_dir global_place.odb] $sdc_file
 
+  # SPARE CELLS
+  # Added after scan stitching, so that no spare joins a chain, and named
+  # spare_* for the scripts that look for them.
+  source [file join $flow_dir spares.tcl]
+
   # LEGALIZATION
   # Global placement draws the logic behind the channel ports toward their
   # pins, onto the channel's blockage, from where the nearest rows are in
@@ -182,6 +187,7 @@ if {$step eq "detail"} {
   if {[info exists channel_port_plan]} {
     source [file join $flow_dir channel_ports.tcl]
     channel_fence
+    spare_channel_clusters
   }
   optimize_mirroring
   estimate_parasitics -placement

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -52,6 +53,21 @@ TARGETS = {
     },
 }
 ASPECT_TOLERANCE = 0.05
+
+# SPARE CELLS
+# About 1% of the logic cells, in clusters within 25 um (center to center)
+# of every logic cell. Each cluster of the grid holds one cell of every
+# family below and its two tie cells. The channel clusters of the top hold
+# buffers and inverters only.
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = (0.008, 0.015)
+SPARE_REACH = 25.0
+SPARE_FAMILIES = {"inverter": "INV", "buffer": "BUF", "NAND2": "NAND2", "NOR2": "NOR2", "AOI22": "AOI22",
+                  "OAI22": "OAI22", "mux (AO22)": "AO22", "scan flop": "SDFH"}
+SPARE_CHANNEL_FAMILIES = {"inverter": "INV", "buffer": "BUF"}
+SPARE_TIES = ("TIEHI", "TIELO")
+SPARE_CHANNEL_CLUSTERS = {"attn_head": (), "attn_engine": ("north0", "south0")}   # at the mouths
+SPARE_CHANNEL_CLUSTER = re.compile(r"(north|south)\d+")
 SNAP = 0.005                            # um, rounding of boxes to the database grid
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL")
 SYNCHRONIZER = re.compile(r"_sync\.stage\d")
@@ -117,7 +133,7 @@ def dump_facts(database, settings, path):
 
 def read_facts(path):
     facts = {"settings": {}, "rows": [], "insts": {}, "iterms": {}, "pins": [], "blockages": [],
-             "obstructions": [], "swires": []}
+             "obstructions": [], "swires": [], "spares": {}, "spare_pins": {}}
     finished = False
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
@@ -149,13 +165,20 @@ def read_facts(path):
                 facts["obstructions"].append((fields[1], tuple(float(value) for value in fields[2:6])))
             elif kind == "swire":
                 facts["swires"].append((fields[1], fields[2], tuple(float(value) for value in fields[3:7])))
+            elif kind == "spare":
+                facts["spares"][fields[1].replace("\\", "")] = {"dont_touch": int(fields[2])}
+            elif kind == "spare_pin":
+                facts["spare_pins"].setdefault(fields[1].replace("\\", ""), []).append(
+                    {"pin": fields[2], "direction": fields[3], "net": fields[4], "driver": fields[5],
+                     "loads": int(fields[6])})
             elif kind == "end":
                 finished = True
             else:
                 raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
-            if kind in ("die", "core", "row", "inst", "iterm", "blockage", "obstruction", "swire") and \
+            if kind in ("die", "core", "row", "inst", "iterm", "blockage", "obstruction", "swire", "spare",
+                        "spare_pin") and \
                     len(fields) != {"die": 5, "core": 5, "row": 5, "inst": 10, "iterm": 7, "blockage": 6,
-                                    "obstruction": 6, "swire": 7}[kind]:
+                                    "obstruction": 6, "swire": 7, "spare": 3, "spare_pin": 7}[kind]:
                 raise ValueError
         except (ValueError, IndexError):
             raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
@@ -263,18 +286,23 @@ def check_level(level, facts, final, chains, results):
     synchronizers = [flop for chain in chains for flop in chain["flops"] if SYNCHRONIZER.search(flop)]
     result("scan synchronizers", f"{len(synchronizers)} synchronizer flops in chains"
            + (f" ({', '.join(synchronizers[:3])})" if synchronizers else ""), not synchronizers)
+    # Spare flops are scan cells left off the chains on purpose.
     scan_flops = {name for name, inst in logic.items() if inst["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
     plain_flops = {name for name, inst in logic.items() if re.match(r"(DFF|DHL|DLL)", inst["master"])}
     listed = [flop for chain in chains for flop in chain["flops"]]
     unknown = [flop for flop in listed if flop not in scan_flops]
-    missing = scan_flops - set(listed)
+    missing = scan_flops - spare_flops - set(listed)
+    stitched = spare_flops & set(listed)
     repeated = len(listed) - len(set(listed))
     unscanned = sorted(flop for flop in plain_flops if not SYNCHRONIZER.search(flop))
-    result("scan coverage", f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed, "
-           f"{len(unknown)} listed but not placed, {len(missing)} placed but not listed, {repeated} listed twice, "
+    result("scan coverage", f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed "
+           f"({len(spare_flops)} spares), {len(unknown)} listed but not placed, {len(missing)} placed but not listed"
+           + (f" ({', '.join(sorted(missing)[:3])})" if missing else "")
+           + f", {len(stitched)} spares listed, {repeated} listed twice, "
            f"{len(plain_flops) - len(unscanned)} synchronizer flops and {len(unscanned)} other flops without scan"
            + (f" ({', '.join(unscanned[:3])})" if unscanned else ""),
-           not unknown and not missing and not repeated and not unscanned)
+           not unknown and not missing and not stitched and not repeated and not unscanned)
 
     # LAYERS
     top = layer_number(target["top_layer"])
@@ -410,6 +438,161 @@ def check_level(level, facts, final, chains, results):
            + (f" ({', '.join(inside[:3])})" if inside else ""), not inside and not rows and not rails)
 
 
+def check_spares(level, facts, source, results):
+    insts = facts["insts"]
+    die = facts["die"]
+
+    def result(name, figure, passed):
+        results.append((name, figure, "PASS" if passed else "FAIL"))
+
+    spares = {name: inst for name, inst in insts.items() if name.startswith(SPARE_PREFIX)}
+    ties = {name: inst for name, inst in spares.items() if inst["master"].startswith(SPARE_TIES)}
+    cells = {name: inst for name, inst in spares.items() if name not in ties}
+    logic = {name: inst for name, inst in logic_cells(insts).items() if name not in spares}
+    clusters = {}
+    for name, inst in spares.items():
+        clusters.setdefault(name[len(SPARE_PREFIX):].split("_")[0], {})[name] = inst
+    channel_names = SPARE_CHANNEL_CLUSTERS[level]
+
+    # COUNT AND MIX
+    share = len(cells) / len(logic) if logic else 0.0
+    result("spare count", f"{len(cells)} spare cells and {len(ties)} tie cells in {len(clusters)} clusters on {source}, "
+           f"{100 * share:.2f}% of {len(logic)} logic cells (limit {100 * SPARE_SHARE[0]:g}% to "
+           f"{100 * SPARE_SHARE[1]:g}%)", SPARE_SHARE[0] <= share <= SPARE_SHARE[1])
+    wrong = []
+    for cluster, members in sorted(clusters.items()):
+        families = SPARE_CHANNEL_FAMILIES if SPARE_CHANNEL_CLUSTER.fullmatch(cluster) else SPARE_FAMILIES
+        masters = [inst["master"] for inst in members.values()]
+        absent = [family for family, prefix in families.items() if not any(m.startswith(prefix) for m in masters)]
+        foreign = [m for m in masters if not m.startswith(tuple(families.values()) + SPARE_TIES)]
+        tie_count = sum(1 for m in masters if m.startswith(SPARE_TIES))
+        if absent or foreign or tie_count == 0:
+            wrong.append(f"{cluster}: " + ", ".join(
+                [f"no {family}" for family in absent] + [f"extra {m}" for m in foreign]
+                + (["no tie cell"] if tie_count == 0 else [])))
+    absent_channel = [name for name in channel_names if name not in clusters]
+    sizes = sorted(len(members) - sum(1 for name in members if name in ties) for members in clusters.values())
+    result("spare mix", f"{len(clusters) - len(wrong)} of {len(clusters)} clusters complete, "
+           f"{sizes[0] if sizes else 0} to {sizes[-1] if sizes else 0} spare cells each"
+           + (f", channel clusters {', '.join(channel_names)} required" if channel_names else "")
+           + (f" ({'; '.join(wrong[:3])})" if wrong else "")
+           + (f", {', '.join(absent_channel)} missing" if absent_channel else ""),
+           bool(clusters) and not wrong and not absent_channel)
+    other_vt = sorted(name for name, inst in spares.items() if not inst["master"].endswith("_L"))
+    result("spare vt", f"{len(spares) - len(other_vt)} of {len(spares)} spare and tie cells LVT"
+           + (f" ({', '.join(other_vt[:3])})" if other_vt else ""), bool(spares) and not other_vt)
+
+    # REACH
+    centers = []
+    for members in clusters.values():
+        boxes = [inst["box"] for inst in members.values()]
+        centers.append((sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
+    farthest = 0.0
+    far_cell = None
+    for name, inst in logic.items():
+        box = inst["box"]
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        nearest = min((math.hypot(cx - x, cy - y) for cx, cy in centers), default=float("inf"))
+        if nearest > farthest:
+            farthest = nearest
+            far_cell = name
+    result("spare reach", f"farthest logic cell {far_cell} at {farthest:.1f} um from a cluster "
+           f"(limit {SPARE_REACH:g} um, center to center)", bool(centers) and farthest <= SPARE_REACH)
+
+    # CONNECTIONS
+    pins = facts["spare_pins"]
+    untied = []
+    loaded = []
+    for name in sorted(cells):
+        if name not in pins:
+            untied.append(f"{name} (no pins in the facts)")
+            continue
+        for pin in pins[name]:
+            if pin["direction"] == "INPUT" and not pin["driver"].startswith(SPARE_TIES):
+                untied.append(f"{name}/{pin['pin']} from {pin['driver']}")
+            elif pin["direction"] == "OUTPUT" and pin["loads"] > 0:
+                loaded.append(f"{name}/{pin['pin']} drives {pin['loads']}")
+    result("spare ties", f"{len(untied)} spare inputs not on a tie cell" + (f" ({', '.join(untied[:3])})" if untied else ""),
+           bool(cells) and not untied)
+    result("spare outputs", f"{len(loaded)} spare outputs loaded" + (f" ({', '.join(loaded[:3])})" if loaded else ""),
+           bool(cells) and not loaded)
+    # A dont_touch flop stops the clock tree builder, so spare flops stay free.
+    held = [name for name in spares if facts["spares"].get(name, {}).get("dont_touch") == 1]
+    flops = [name for name, inst in spares.items() if inst["master"].startswith("SDF")]
+    free = sorted(name for name in spares if name not in held and name not in flops)
+    held_flops = [name for name in flops if name in held]
+    result("spare dont_touch", f"{len(held)} of {len(spares) - len(flops)} spare and tie cells dont_touch, "
+           f"{len(flops) - len(held_flops)} of {len(flops)} flops free"
+           + (f" ({', '.join(free[:3])} free)" if free else "")
+           + (f" ({', '.join(held_flops[:3])} held)" if held_flops else ""), bool(spares) and not free and not held_flops)
+
+    # PLACE
+    halo = float(setting(facts, "macro_halo")[0])
+    side_halo = float(facts["settings"].get("partition_side_halo", [halo])[0])
+    halos = []
+    for name, inst in insts.items():
+        if inst["type"] != "BLOCK":
+            continue
+        box = inst["box"]
+        across = side_halo if inst["master"] in TARGETS else halo
+        halos.append((name, (box[0] - across, box[1] - halo, box[2] + across, box[3] + halo)))
+    inside = sorted(f"{name} in {macro}" for name, inst in spares.items() for macro, box in halos if overlaps(inst["box"], box))
+    unplaced = sorted(name for name, inst in spares.items() if inst["status"] in ("NONE", "UNPLACED"))
+    result("spare halos", f"{len(inside)} spare cells in a macro or its halo, {len(unplaced)} unplaced"
+           + (f" ({', '.join((inside + unplaced)[:3])})" if inside or unplaced else ""), not inside and not unplaced)
+    if level != "attn_engine":
+        return
+
+    keepout = TARGETS[level]["keepout"]
+    center_x = die[0] + keepout["center_x"] * (die[2] - die[0])
+    center_y = die[1] + keepout["center_y"] * (die[3] - die[1])
+    half = keepout["size"] / 2
+    box = (center_x - half, center_y - half, center_x + half, center_y + half)
+    inside = sorted(name for name, inst in spares.items() if overlaps(inst["box"], box))
+    result("spare keep-out", f"{len(inside)} spare cells in the keep-out"
+           + (f" ({', '.join(inside[:3])})" if inside else ""), not inside)
+
+    partitions = [inst["box"] for inst in insts.values() if inst["master"] in TARGETS]
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    west = [b for b in partitions if b[0] + b[2] < 2 * middle_x]
+    east = [b for b in partitions if b[0] + b[2] >= 2 * middle_x]
+    if not west or not east:
+        raise CheckError("the partition columns are not placed, so the center channel is unknown")
+    channel_x = (max(b[2] for b in west), min(b[0] for b in east))
+    spine = (max(b[3] for b in partitions if b[1] + b[3] < 2 * middle_y),
+             min(b[1] for b in partitions if b[1] + b[3] >= 2 * middle_y))
+    core = facts["core"]
+    figures = []
+    stray = []
+    for name, inst in sorted(spares.items()):
+        cluster = name[len(SPARE_PREFIX):].split("_")[0]
+        b = inst["box"]
+        in_channel = b[0] >= channel_x[0] - SNAP and b[2] <= channel_x[1] + SNAP
+        if cluster.startswith("north") and SPARE_CHANNEL_CLUSTER.fullmatch(cluster):
+            good = in_channel and b[1] >= spine[1] - SNAP
+        elif cluster.startswith("south") and SPARE_CHANNEL_CLUSTER.fullmatch(cluster):
+            good = in_channel and b[3] <= spine[0] + SNAP
+        else:
+            good = spine[0] - SNAP <= b[1] and b[3] <= spine[1] + SNAP or not (b[2] > channel_x[0] and b[0] < channel_x[1])
+        if not good:
+            stray.append(name)
+    for cluster, edge in (("north0", core[3]), ("south0", core[1])):
+        members = clusters.get(cluster, {})
+        if members:
+            reach = max(abs((inst["box"][1] + inst["box"][3]) / 2 - edge) for inst in members.values())
+            figures.append(f"{cluster} {len(members)} cells within {reach:.1f} um of the mouth")
+    mouths = len(figures)
+    inner = sorted(cluster for cluster in clusters if SPARE_CHANNEL_CLUSTER.fullmatch(cluster) and cluster not in channel_names)
+    if inner:
+        figures.append(f"{len(inner)} more up the channel ({', '.join(inner)})")
+    result("spare channel", ", ".join(figures or ["no channel clusters"])
+           + f", channel x {channel_x[0]:.2f} to {channel_x[1]:.2f} um, {len(stray)} spare cells out of place"
+           + (f" ({', '.join(stray[:3])})" if stray else ""),
+           mouths == len(channel_names) and not stray)
+
+
 def main():
     build_root = Path(os.environ.get("BUILD_ROOT", "build"))
     parser = argparse.ArgumentParser(description="Floorplan, scan and size targets of a placed level.")
@@ -439,7 +622,10 @@ def main():
     if facts["level"] != level:
         raise CheckError(f"{source} holds {facts['level']}, not {level}")
 
+    # Spares are judged on the final database, else on the level's own if
+    # it is read after legalization.
     final = None
+    spare_facts = (facts, "the placed database") if TARGETS[level]["database"] == "placed.odb" else None
     if arguments.final_facts or arguments.final:
         if arguments.final_facts:
             final_path = Path(arguments.final_facts)
@@ -453,10 +639,15 @@ def main():
         if final_facts["level"] != level:
             raise CheckError(f"{final_path} holds {final_facts['level']}, not {level}")
         final = logic_cells(final_facts["insts"])
+        spare_facts = (final_facts, "the final database")
     chains = read_chains(Path(arguments.chains or build_root / level / "scan_chains.txt"))
 
     results = []
     check_level(level, facts, final, chains, results)
+    if spare_facts is None:
+        results.append(("spares", "not judged, no database after legalization given", "NOT RUN"))
+    else:
+        check_spares(level, *spare_facts, results)
     print(f"floorplan {level}: {source}")
     width = max(len(name) for name, _, _ in results)
     for name, figure, verdict in results:

@@ -40,6 +40,11 @@ if {[catch {
     if {[get_property [get_cells $instance] ref_name] in $macros} {
       continue
     }
+
+    # Spare flops have their clock tied off
+    if {[string match spare_* [lindex [split $instance /] end]]} {
+      continue
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {[llength $clocks] != 1} {
       error "$name is clocked by [llength $clocks] clocks"

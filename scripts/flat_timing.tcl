@@ -11,11 +11,19 @@ if {[catch {
   set lines [split [sta::redirect_string_end] \n]
   set free_pins [lmap pin $gate_pins {get_full_name $pin}]
   set listed {}
+  set spare_pins 0
   foreach line $lines {
     if {[regexp {^  (\S+)$} $line -> name] && $name ni $free_pins} {
+      # Spare flops have their clock tied off, and the floorplan check
+      # holds their ties, so their pins are counted apart.
+      if {[string match spare_* [lindex [split $name /] end-1]]} {
+        incr spare_pins
+        continue
+      }
       lappend listed $name
     }
   }
+  puts "spare flop pins without a clock: $spare_pins"
 
   # check_setup also lists an endpoint reached only from an unclocked input,
   # even where the SDC bounds that path. Such an endpoint is bounded, not

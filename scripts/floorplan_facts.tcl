@@ -7,7 +7,7 @@ set database $::env(FACTS_DB)
 interp create settings_reader
 settings_reader eval [list source $settings_file]
 foreach name {target_utilization macro_halo partition_plan keepout_size keepout_center_x keepout_center_y
-              signal_layers clock_layers supply_pin_layers} {
+              partition_side_halo signal_layers clock_layers supply_pin_layers} {
   if {[settings_reader eval [list info exists $name]]} {
     puts "setting $name [join [settings_reader eval [list set $name]]]"
   }
@@ -43,6 +43,37 @@ foreach inst [$block getInsts] {
       }
       puts "iterm [$inst getName] [[$iterm getMTerm] getName] [box_um [$iterm getBBox]]"
     }
+  }
+}
+
+# SPARE CELLS
+# Each spare's dont_touch flag, and for each signal pin its net, the master
+# of the net's driver and the number of loads.
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  puts "spare [$inst getName] [expr {[$inst isDoNotTouch] ? 1 : 0}]"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set driver -
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[[$other getInst] getMaster] getName]
+        } elseif {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver port
+        } else {
+          incr loads
+        }
+      }
+    }
+    puts "spare_pin [$inst getName] [[$iterm getMTerm] getName] [$iterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}] $driver $loads"
   }
 }
 

@@ -20,6 +20,8 @@ LIBERTY_GROUPS = [
     ("OA", "211120", ".gz"),
 ]
 
+SPARE_PREFIX = "spare_"                 # spare cells, never stitched
+
 HEADER = re.compile(r"^chain (\d+) (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 
 
@@ -247,7 +249,8 @@ def classify(instance, partitions):
     master = instance.master
     if master in partitions:
         return "partition"
-    if "SI" in pins and "CLK" in pins and ("QN" in pins or "Q" in pins):
+    # A spare flop's open output is left out of the written netlist.
+    if "SI" in pins and "CLK" in pins and ("QN" in pins or "Q" in pins or master.startswith("SDF")):
         return "flop"
     if re.match(r"(BUF|HB\d|CKBUF)", master) and {"A", "Y"} <= pins:
         return "buffer"
@@ -346,6 +349,9 @@ def trace_chain(netlist, bit, partitions, cache):
             flops.append(instance.name)
             clocks.add(clock_root(netlist, instance.pins["CLK"][1], cache))
             output = "QN" if "QN" in instance.pins else "Q"
+            if output not in instance.pins:
+                problems.append(f"{instance.name} has no output")
+                break
             inversions += output == "QN"
             net = instance.pins[output][1]
         else:
@@ -599,9 +605,11 @@ def main():
     # STRUCTURAL TRACE
     cache = {}
     structure = {}
+    traced = set()
     for bit in sorted(expected):
         chain = expected[bit]
         trace = trace_chain(top, bit, partitions, cache)
+        traced.update(trace["flops"])
         problems = list(trace["problems"])
         if trace["end"] is not None and trace["end"] != f"scan_out[{bit}]":
             problems.append(f"ends at {trace['end']}")
@@ -615,6 +623,19 @@ def main():
         if trace["clocks"] and trace["clocks"] != {chain["clock"]}:
             problems.append(f"flops clocked from {', '.join(sorted(trace['clocks']))}, listed as {chain['clock']}")
         structure[bit] = problems
+
+    # COVERAGE
+    # Every scan flop of the level and of its partitions is on a chain, but
+    # the spares, which must be on none.
+    scan_flops = [instance.name for instance in top.instances.values() if instance.kind == "flop"]
+    for name, partition in partitions.items():
+        inner = [instance.name for instance in partition["netlist"].instances.values() if instance.kind == "flop"]
+        for instance in sorted(instance.name for instance in top.instances.values() if instance.master == name):
+            scan_flops.extend(f"{instance}/{flop}" for flop in inner)
+    spares = [flop for flop in scan_flops if flop.split("/")[-1].startswith(SPARE_PREFIX)]
+    stitched_spares = sorted(flop for flop in spares if flop in traced)
+    unstitched = sorted(flop for flop in scan_flops if flop not in traced and flop not in spares)
+    coverage_problems = unstitched or stitched_spares
 
     # SHIFT SIMULATION
     width = max(expected) + 1
@@ -682,8 +703,16 @@ def main():
             print(f"    {problem}")
         if problems:
             failures.append(f"chain {bit}")
+    print(f"scan coverage {len(scan_flops)} scan flops, {len(traced)} on the chains, "
+          f"{len(spares) - len(stitched_spares)} spare flops off the chains, {len(stitched_spares)} spare flops on a chain"
+          + (f" ({', '.join(stitched_spares[:3])})" if stitched_spares else "")
+          + f", {len(unstitched)} other scan flops off the chains"
+          + (f" ({', '.join(unstitched[:3])})" if unstitched else "")
+          + f"  {'FAIL' if coverage_problems else 'PASS'}")
+    if coverage_problems:
+        failures.append("scan coverage")
     for failure in failures:
-        if not failure.startswith("chain "):
+        if not failure.startswith("chain ") and failure != "scan coverage":
             print(f"FAIL {failure}")
     print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'} {level}")
     return 1 if failures else 0
