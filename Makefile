@@ -26,10 +26,10 @@ stage = mkdir -p build/$(1) && DESIGN=$(1) $(4) $(OPENROAD) -exit -no_init -no_s
 
 .PHONY: ci ci-model ci-function ci-early ci-checks checks-negative synth floorplan pdn global-place place cts global-route detail-route final abstract images ci-place \
 	head-synth head-floorplan head-pdn head-global-place head-place head-cts head-global-route \
-	head-detail-route head-final head-abstract head-image \
+	head-detail-route head-leakage head-final head-abstract head-image \
 	engine-synth engine-floorplan engine-pdn engine-global-place engine-place engine-cts engine-global-route \
-	engine-detail-route engine-final engine-image \
-	signoff project-checks clean-head clean-engine
+	engine-detail-route engine-leakage engine-final engine-image \
+	signoff project-checks clean-head clean-engine leakage-report checks-negative-leakage
 
 synth: head-synth engine-synth
 floorplan: head-floorplan engine-floorplan
@@ -52,6 +52,7 @@ head-place: $(HEAD)/placed.odb
 head-cts: $(HEAD)/cts.odb
 head-global-route: $(HEAD)/global_route.odb
 head-detail-route: $(HEAD)/routed.odb
+head-leakage: $(HEAD)/leakage.odb
 head-final: $(HEAD)/final.gds $(HEAD)/reports/final_func_ss_ff.rpt $(HEAD)/reports/final_shift_ss_ff.rpt \
 	$(HEAD)/reports/final_func_tt.rpt head-abstract
 head-abstract: $(HEAD)/attn_head.lef $(HEAD)/attn_head_ss.lib $(HEAD)/attn_head_ff.lib $(HEAD)/attn_head_tt.lib
@@ -91,6 +92,7 @@ engine-place: $(ENGINE)/placed.odb
 engine-cts: $(ENGINE)/cts.odb
 engine-global-route: $(ENGINE)/global_route.odb
 engine-detail-route: $(ENGINE)/routed.odb
+engine-leakage: $(ENGINE)/leakage.odb
 engine-final: $(ENGINE)/final.gds $(ENGINE)/reports/final_func_ss_ff.rpt $(ENGINE)/reports/final_shift_ss_ff.rpt \
 	$(ENGINE)/reports/final_func_tt.rpt
 engine-image: $(ENGINE)/layout.png
@@ -122,7 +124,7 @@ bump-sources: $(ENGINE)/pdn.odb scripts/bump_sources.tcl
 # CLOCK TREE, ROUTING AND FINISH
 # The top's tree and repair read the partition's final views.
 HEAD_VIEWS := $(HEAD)/attn_head.lef $(HEAD)/attn_head_ss.lib $(HEAD)/attn_head_ff.lib $(HEAD)/attn_head_tt.lib
-$(ENGINE)/cts.odb $(ENGINE)/global_route.odb $(ENGINE)/routed.odb $(ENGINE)/eco.odb $(ENGINE)/final.odb: $(HEAD_VIEWS)
+$(ENGINE)/cts.odb $(ENGINE)/global_route.odb $(ENGINE)/routed.odb $(ENGINE)/eco.odb $(ENGINE)/leakage.odb $(ENGINE)/final.odb: $(HEAD_VIEWS)
 
 build/%/cts.odb: build/%/placed.odb flow/cts.tcl
 	$(call stage,$*,cts,cts)
@@ -138,7 +140,12 @@ build/%/routed.odb: build/%/global_route.odb flow/detail_route.tcl
 build/%/eco.odb: build/%/routed.odb flow/eco.tcl
 	$(call stage,$*,eco,eco)
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/eco.odb flow/finish.tcl
+# Cells with slack to spare go to a higher threshold flavour, footprint for
+# footprint, so no net is routed again.
+build/%/leakage.odb: build/%/eco.odb flow/leakage.tcl flow/%.tcl
+	$(call stage,$*,leakage,leakage)
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef &: build/%/leakage.odb flow/finish.tcl
 	$(call stage,$*,finish,finish)
 
 build/%/reports/final_func_ss_ff.rpt: build/%/final.odb build/%/final.spef flow/report.tcl
@@ -167,6 +174,23 @@ $(HEAD)/final.gds: $(HEAD)/final.def flow/stream.py
 $(ENGINE)/final.gds: $(ENGINE)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn_head.lef
 	$(call stream,attn_engine,$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef $(HEAD)/attn_head.lef,$(HEAD)/final.gds)
 	tail -n 1 $(ENGINE)/stream.log
+
+# LEAKAGE
+# Standard-cell leakage at TT and SS and the threshold flavour mix of each
+# level's final database, macros and partitions left out.
+leakage_report = mkdir -p build/$(1)/reports && LEVEL=$(1) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	-log build/$(1)/leakage_report.log scripts/leakage_report.tcl
+
+leakage-report: checks-negative-leakage $(HEAD)/final.odb $(ENGINE)/final.odb
+	$(call leakage_report,attn_head)
+	$(call leakage_report,attn_engine)
+
+checks-negative-leakage:
+	mkdir -p build/checks
+	! LEVEL=leakage_case DB=tests/cases/leakage_bad.def SDC=tests/cases/leakage_bad.sdc OUT=build/checks/leakage_bad.rpt \
+		$(OPENROAD) -exit -no_init -no_splash scripts/leakage_report.tcl > build/checks/leakage_bad.log 2>&1
+	grep -q "^failure: no library cell for DECAPx2_ASAP7_75t_L at tt/ss$$" build/checks/leakage_bad.rpt
+	grep -q "^leakage report leakage_case: FAIL$$" build/checks/leakage_bad.rpt
 
 # PICTURES
 build/%/layout.png: build/%/final.odb scripts/layout_image.py
@@ -223,6 +247,7 @@ signoff: final
 	$(MAKE) handoff-check
 	$(MAKE) eco-check
 	$(MAKE) project-checks
+	$(MAKE) leakage-report
 
 project-checks:
 	@set -e; for check in $(PROJECT_CHECKS); do \
@@ -492,6 +517,11 @@ eco-image: $(ECO)/layout.png
 
 $(ECO)/eco.odb: $(ECO_INPUTS)
 	$(call stage,attn_engine_eco,io_eco,io_eco,STEP=final)
+
+# The revision keeps the base's threshold flavours, so its database passes
+# the leakage step unchanged.
+$(ECO)/leakage.odb: $(ECO)/eco.odb
+	cp $< $@
 
 $(ECO)/final.gds: $(ECO)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn_head.lef
 	$(KLAYOUT) -zz -r flow/stream.py -rd design=attn_engine -rd def_file=$(ECO)/final.def -rd out_file=$@ \

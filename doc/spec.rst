@@ -363,7 +363,9 @@ Modes and test
      - 1
      - 1
 
-Every flop outside the synchronizers is a scan flop. There are 21 chains: 4 in
+Every flop outside the synchronizers and the spare cells is a scan flop on a
+chain. The spare flops are scan flops too, but with every input tied and no
+chain through them (see Spare cells). There are 21 chains: 4 in
 each partition, 4 on ``core_clk`` and 1 on ``fabric_clk`` in the top. They are
 ordered by placement and never cross a level or a clock domain. In shift every
 clock gate is open through its test enable (``scan_en``), and ``test_mode``
@@ -458,9 +460,80 @@ Power grid
 - The static IR-drop budget of 3% per rail is shared out as 0.8% inside a
   partition and 2.2% in the top, because the drops of the two levels add.
 - The SRAMs are analysed at 2.0 mW (256x64), 3.0 mW (64x256) and 1.0 mW
-  (256x32).
-- LVT is the default, SLVT only on paths that need it (at most 25% of cells),
-  RVT where slack allows.
+  (256x32). Sign-off adds each stated figure to the clock-pin energy and
+  leakage that the SRAM's Liberty already gives (1.345 pJ an edge and
+  0.13 mW for the 256x64), so a 256x64 counts at about 4.65 mW and the
+  power and IR figures are conservative by the difference.
+- LVT is the default, SLVT only on paths that need it (at most 25% of cells).
+  After routing, a leakage stage swaps LVT cells to RVT where slack allows
+  (see Leakage).
+
+Leakage
+-------
+
+The leakage stage runs on each level's routed database after the ECO stage
+and before fill. It swaps LVT cells to RVT, and SLVT cells that no longer
+need it to LVT, in place, so no net is routed again. Cells are taken in the
+order of leakage saved per picosecond of slack lost, timed with the
+extracted parasitics and the sign-off derates, and the stage stops once the
+standard cells' leakage at TT and at SS is at most 45% of its input's, which
+leaves a margin against half of release 1.0's.
+
+A swap is refused when it would leave:
+
+- any endpoint's setup slack at SS below +20 ps in either mode,
+- any endpoint's hold slack at FF below +5 ps in either mode, or lower one
+  already under it,
+- any pin within 10% of its slew or capacitance limit.
+
+The +20 ps floor keeps 5 ps over the +15 ps goal for correlation with
+sign-off. Clock-network cells, the stream port flops, port buffers, the
+``m_axis_tready`` enable tree, the channel repeaters, the drivers of
+``scan_en``, the resets and other high-fanout nets, and the spare cells keep
+their flavour, so that the trees, the skew and the ECO's port margins do not
+move. Hold cells are RVT when they are inserted.
+
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only fixes, about 1% of its
+instances, in clusters of ten LVT cells placed after scan stitching.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a cluster
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 2
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 1 each
+   * - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+   * - ``AO22x1``, a 2-input mux with one of the inverters on its select
+     - 1
+   * - ``SDFHx1``
+     - 1
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+Every input is tied to the cluster's tie cells and every output is open.
+The spare flop's clock is tied low and it is on no chain. The clusters are
+spread over the placeable rows so that every logic cell has one within
+25 um, and none stands in a macro halo or the keep-out. At the top a small
+cluster of buffers and inverters stands in the center channel's rows at each
+mouth, with one more up each side, for the port runs. The spares are LVT,
+because a metal-only fix cannot change an implant and an RVT NAND2 costs
+about 14 ps more at SS. The combinational spares are ``dont_touch``. The
+spare flops are not, because a ``dont_touch`` flop stops the tree builder,
+and no repair step touches a cell with no path through it.
+
+A metal-only fix takes the nearest cluster, lifts the tie from the inputs
+it needs, connects them and the output by new metal, and reroutes only the
+nets that it touches. Sign-off's ``frozen`` check with ``base_layers`` then
+shows that the base layers are unchanged.
 
 RTL freeze
 ----------

@@ -170,3 +170,15 @@ set eco_setup_margin 0                  ;# ps
 set eco_hold_margin 2                   ;# ps
 set eco_rounds 3
 set slew_buffer BUFx4f_ASAP7_75t_L     ;# drives a net that no size of its driver brings under the slew limit
+
+# LEAKAGE RECOVERY
+# The goal is half of release 1.0's standard-cell leakage at TT and SS. The
+# stage's input also carries about 1% of spare cells, which stay LVT, so the
+# stage stops at 45% of its own input, which leaves room for the spares and
+# the difference between the stage's Liberty means and the final report.
+set leakage_goal 0.45                   ;# of the input's standard-cell leakage
+set leakage_setup_floor 20              ;# ps, setup at SS in either mode
+set leakage_hold_floor 5                ;# ps, hold at FF in either mode
+set leakage_electrical_margin 0.10      ;# of each pin's slew and capacitance limit
+set leakage_fanout_limit 32             ;# loads, a larger net's driver keeps its flavour
+set leakage_batch 1500                  ;# swaps between timing checks

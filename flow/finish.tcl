@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_checkpoint [file join $build_dir eco.odb] $sdc_file
+open_checkpoint [file join $build_dir leakage.odb] $sdc_file
 
 # FILL
 # Every gap in every row is filled, down to one site, and the supplies of
