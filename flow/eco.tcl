@@ -450,17 +450,25 @@ proc repair_slew {name limit} {
   replace_cell $cell $best
   # No size of the driver is enough: a buffer goes halfway between the
   # driver and its loads, and drives them.
+  # The point is taken from the driver itself, not from the net's first
+  # pin, which can be a load and then leaves the weak driver most of the
+  # wire.
   set dbu [$block getDbUnitsPerMicron]
-  set db_net [[db_iterm $driver] getNet]
+  set driver_iterm [db_iterm $driver]
+  set db_net [$driver_iterm getNet]
   set xs {}
   set ys {}
   foreach iterm [$db_net getITerms] {
+    if {$iterm eq $driver_iterm} {
+      continue
+    }
     set box [[$iterm getInst] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
-  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex $xs 0]) / 2}]
-  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex $ys 0]) / 2}]
+  set box [[$driver_iterm getInst] getBBox]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2}]
   set loads [lmap p [get_pins -quiet -of_objects $net] {expr {[get_property $p direction] eq "input" ? $p : [continue]}}]
   insert_buffer -load_pins $loads -buffer_cell $slew_buffer -location [list $x $y] \
     -buffer_name eco_slew -net_name eco_slew_net
