@@ -150,11 +150,20 @@ proc flavor {master} {
   return ""
 }
 
+# The SRAM models have no function, so the timer gives their read data no
+# state probability, and an inverter on it (at the top's bias table) reads
+# zero, because both of its state groups name A and Y. Such a cell counts its
+# state-independent leakage instead.
+set unpropagated {}
 proc instance_leakage {name} {
-  global mean
+  global mean unpropagated
   set cell [sta::find_instance $name]
   set master [get_property $cell ref_name]
   set ss [lindex [sta::instance_power $cell [sta::find_scene func_ss]] 2]
+  if {$ss <= 0 && [dict exists $mean(ss) $master] && [dict exists $mean(tt) $master]} {
+    dict set unpropagated $name $master
+    return [list tt [dict get $mean(tt) $master] ss [dict get $mean(ss) $master]]
+  }
   return [list tt [expr {$ss * [dict get $mean(tt) $master] / [dict get $mean(ss) $master]}] ss $ss]
 }
 
@@ -179,6 +188,7 @@ proc standard_leakage {} {
   return $total
 }
 set before [standard_leakage]
+puts "leakage: [dict size $unpropagated] cells without a state probability count their Liberty leakage"
 set goal [dict map {corner value} $before {expr {$leakage_goal * $value}}]
 puts [format "leakage: before, standard cells %.4f mW at TT, %.4f mW at SS; goal %.4f and %.4f mW (%.0f%%)" \
   [expr {1e3 * [dict get $before tt]}] [expr {1e3 * [dict get $before ss]}] \
@@ -196,10 +206,14 @@ proc db_name {cell} {
 }
 
 set keep {}
+# The fanout of a port lists the top instance as a cell, which is skipped.
 proc keep_cells {reason cells} {
   upvar #0 keep keep
   set count 0
   foreach cell $cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
     set name [db_name $cell]
     if {![dict exists $keep $name]} {
       dict set keep $name $reason
@@ -245,16 +259,16 @@ keep_cells fanout [sta_cells $large_net_cells]
 set stream_flops {}
 set stream_inputs [get_ports -quiet s_axis_*]
 if {[llength $stream_inputs] > 0} {
-  lappend stream_flops {*}[get_cells -quiet -of_objects [all_fanout -from $stream_inputs -endpoints_only -flat]]
+  lappend stream_flops {*}[get_cells -quiet -of_objects [get_fanout -from $stream_inputs -endpoints_only -flat]]
 }
 set stream_outputs [get_ports -quiet m_axis_*]
 if {[llength $stream_outputs] > 0} {
-  lappend stream_flops {*}[get_cells -quiet -of_objects [all_fanin -to $stream_outputs -startpoints_only -flat]]
+  lappend stream_flops {*}[get_cells -quiet -of_objects [get_fanin -to $stream_outputs -startpoints_only -flat]]
 }
 keep_cells stream_port_flop $stream_flops
 set ready [get_ports -quiet m_axis_tready]
 if {[llength $ready] > 0} {
-  keep_cells ready_enable_tree [all_fanout -from $ready -only_cells -flat]
+  keep_cells ready_enable_tree [get_fanout -from $ready -only_cells -flat]
 }
 keep_cells channel_repeater [get_cells -quiet chan_*]
 keep_cells spare [get_cells -quiet spare_*]
@@ -418,12 +432,14 @@ proc endpoints_under {scenes delay floor {failing_only 1}} {
   return $result
 }
 
+# An endpoint can have a path in more than one group (seen at the top in
+# shift mode), so its slack is the worst of them.
 proc endpoint_slack {pin scene delay} {
-  set path [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
-  if {[llength $path] == 0} {
-    return 1e9
+  set slack 1e9
+  foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scene] {
+    set slack [expr {min($slack, [get_property $path slack])}]
   }
-  return [get_property $path slack]
+  return $slack
 }
 
 foreach {scenes delay floor} [list $setup_scenes max $leakage_setup_floor $hold_scenes min $leakage_hold_floor] {
@@ -613,8 +629,10 @@ while {![goal_met] && $index < [llength $candidates]} {
     $batch_number [dict size $batch] [dict size $refused] [expr {1e3 * [dict get $current tt]}] \
     [expr {1e3 * [dict get $current ss]}] [expr {[clock seconds] - $batch_start}]]
 }
+# Every swap kept has passed the floors, so a level whose kept cells leave
+# too little to swap is written with what was reached, and the log says so.
 if {![goal_met]} {
-  error [format "leakage: candidates exhausted at %.4f mW at TT and %.4f mW at SS, goal %.4f and %.4f mW" \
+  puts [format "leakage: goal not met, candidates exhausted at %.4f mW at TT and %.4f mW at SS, goal %.4f and %.4f mW" \
     [expr {1e3 * [dict get $current tt]}] [expr {1e3 * [dict get $current ss]}] \
     [expr {1e3 * [dict get $goal tt]}] [expr {1e3 * [dict get $goal ss]}]]
 }
