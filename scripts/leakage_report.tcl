@@ -119,15 +119,54 @@ if {[tcl::mathop::+ {*}[dict values $count]] != [llength $standard]} {
 # default input activity, as sign-off's report_power does from the
 # workload's. The groups of the design's report must give the same sums.
 set activity "OpenSTA default input activity (density 0.1, duty 0.5)"
+
+# The SRAM models have no function, so a cell on their read data gets no
+# state probability and reads zero where both of its state groups name its
+# pins. Such a cell is counted at the Liberty's state-independent leakage,
+# on a line of its own.
+proc liberty_leakage {files} {
+  set result {}
+  foreach file $files {
+    set handle [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $handle
+    }
+    set text [read $handle]
+    close $handle
+    set cells [regexp -all -indices -inline {\n\s*cell \(([^)]+)\)} $text]
+    set groups [regexp -all -indices -inline {leakage_power \(\) \{\s*value : ([-0-9.eE+]+);\s*related_pg_pin : VDD;} $text]
+    set group 0
+    foreach {whole name} $cells {
+      set cell [string range $text {*}$name]
+      while {$group < [llength $groups] && [lindex $groups $group 0 0] < [lindex $whole 0]} {
+        incr group 2
+      }
+      if {$group < [llength $groups]} {
+        dict set result $cell [expr {[string range $text {*}[lindex $groups [expr {$group + 1}]]] * 1e-12}]
+      }
+    }
+  }
+  return $result
+}
+
 foreach corner $corners {
   set scene [sta::find_scene $corner]
+  set state_free [liberty_leakage [kit_liberty [string toupper $corner]]]
   set sum 0.0
+  set unpropagated($corner) 0
+  set unpropagated($corner,sum) 0.0
   set no_leakage {}
   foreach inst $standard {
     set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
     set value [lindex $power 2]
+    set master [[$inst getMaster] getName]
     if {$value <= 0} {
-      dict set no_leakage [[$inst getMaster] getName] 1
+      if {[dict exists $state_free $master] && [dict get $state_free $master] > 0} {
+        incr unpropagated($corner)
+        set unpropagated($corner,sum) [expr {$unpropagated($corner,sum) + [dict get $state_free $master]}]
+      } else {
+        dict set no_leakage $master 1
+      }
     }
     set sum [expr {$sum + $value}]
   }
@@ -149,7 +188,7 @@ foreach corner $corners {
   if {abs([lindex $design 18] - $macro_sum) > 1e-3 * max($macro_sum, 1e-12)} {
     dict set failures "at $corner the macros' leakage differs from the report's macro group" 1
   }
-  set leakage($corner) $sum
+  set leakage($corner) [expr {$sum + $unpropagated($corner,sum)}]
   set leakage($corner,macros) $macro_sum
 }
 
@@ -163,6 +202,9 @@ lappend lines [format "%-14s %14s %14s" Corner "Cells (mW)" "Macros (mW)"]
 foreach corner $corners label {"TT, 25 C" "SS, 100 C"} {
   lappend lines [format "%-14s %14.4f %14.4f" $label [expr {1e3 * $leakage($corner)}] [expr {1e3 * $leakage($corner,macros)}]]
 }
+lappend lines ""
+lappend lines [format "Cells without a state probability, counted at their Liberty leakage: %d (%.4f mW at TT, %.4f mW at SS)." \
+  $unpropagated(tt) [expr {1e3 * $unpropagated(tt,sum)}] [expr {1e3 * $unpropagated(ss,sum)}]]
 lappend lines ""
 set cells [llength $standard]
 set cell_area [tcl::mathop::+ {*}[dict values $area]]
