@@ -474,8 +474,13 @@ proc repair_slew {name limit} {
     -buffer_name eco_slew -net_name eco_slew_net
   set branch [[db_iterm [lindex $loads 0]] getNet]
   set worst [expr {max([net_slew $net], [net_slew [get_nets [$branch getName]]])}]
-  puts [format "eco: %s, buffered, slew %.1f ps against %.1f ps" $name $worst $limit]
-  return [expr {$worst <= 0.95 * $limit && [apply $guard]}]
+  puts [format "eco: %s, buffered, slew %.1f ps against %.1f ps before routing" $name $worst $limit]
+
+  # The driver's net keeps the extracted parasitics of its whole old route
+  # until the round's extraction, so the slew read here overstates it. The
+  # buffer stands if timing allows, and the extraction after the round
+  # judges the slew again.
+  return [apply $guard]
 }
 
 # CLOCK REACH
