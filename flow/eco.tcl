@@ -147,6 +147,17 @@ proc find_misses {label} {
   }
   puts "eco: $label, [expr {[llength $slew] / 3}] pins over their slew limit, [expr {[llength $far] / 2}] clock sinks\
     beyond [set ::clock_sink_reach] um of their leaf driver"
+
+  # Port registers off their clock's mean arrival, at the top only
+  if {[info exists ::port_register_tolerance]} {
+    set skewed [skewed_port_registers]
+    foreach {pin target arrival} $skewed {
+      lappend misses [list 0 ss skew $pin $target [expr {$::port_register_tolerance - abs($arrival - $target)}]]
+      puts [format "eco: %s, %s at %.1f ps at SS, mean %.1f ps" $label $pin $arrival $target]
+    }
+    puts "eco: $label, [expr {[llength $skewed] / 3}] port registers beyond $::port_register_tolerance ps of their\
+      clock's mean arrival"
+  }
   return $misses
 }
 
@@ -219,6 +230,111 @@ proc pin_slack {pin delay corner} {
     return 1e9
   }
   return [get_property $path slack]
+}
+
+# PORT REGISTERS
+# The port budgets count from the port registers' mean clock arrival at SS.
+# A register is found as the tree stage finds it: the end of a path from an
+# input port, or the launch of a path to an output port.
+proc port_registers {} {
+  set skip {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  lappend skip scan_en test_mode
+  set sources [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set registers {}
+  foreach path [find_timing_paths -from $sources -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [$path pin]]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [lrange [[$path path] pins] 1 end] {
+      if {[regexp {/(CLK|clk)$} [get_full_name $pin]]} {
+        set cell [get_cells -of_objects $pin]
+        dict set registers [get_full_name $cell] $cell
+        break
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Clock pin, mean and arrival of every port register further than
+# port_register_tolerance from its clock's mean.
+proc skewed_port_registers {} {
+  global port_register_tolerance
+  unset_case_analysis [get_ports scan_en]
+  set registers {}
+  set sum {}
+  set count {}
+  foreach cell [port_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clock [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    set arrival [pin_arrival $iterm]
+    lappend registers "[$inst getName]/CLK" $clock $arrival
+    dict set sum $clock [expr {[dict exists $sum $clock] ? [dict get $sum $clock] + $arrival : $arrival}]
+    dict incr count $clock
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set result {}
+  foreach {pin clock arrival} $registers {
+    set mean [expr {[dict get $sum $clock] / [dict get $count $clock]}]
+    if {abs($arrival - $mean) > $port_register_tolerance} {
+      lappend result $pin $mean $arrival
+    }
+  }
+  return $result
+}
+
+# Clock nets below a net's clock gate (or port), through buffers
+proc branch_nets {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 # CELL CHOICES
@@ -509,6 +625,75 @@ proc repair_reach {name} {
   return 1
 }
 
+# PORT REGISTER ARRIVAL
+# The input of the register's own tap buffer, or its clock pin where it has
+# none, moves to the net of its own gating branch whose pin nearest to the
+# register best gives it the mean. Only nets with a pin within
+# clock_sink_reach are taken, and a tap's own net never, so the new wire is
+# short and the extracted arrival at that pin holds. Distance is scored at
+# 0.2 ps/um, as at the tree stage. A tap placed by its leaf's estimate at the
+# tree stage was found 72 ps late once routed, from 133 um of leaf wire.
+proc repair_skew {name target} {
+  global block clock_sink_reach port_register_tolerance
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set iterm [db_iterm $pin]
+  set arrival [pin_arrival $iterm]
+  set input $iterm
+  set stage 0.0
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set stage [expr {$arrival - [pin_arrival $input]}]
+  }
+  set old [$input getNet]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_score 1e30
+  foreach net [branch_nets $old] {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [regexp {^clkbuf_(macro|port)_} [[$source getInst] getName]]} {
+      continue
+    }
+    set nearest 1e30
+    foreach other [$net getITerms] {
+      if {$other eq $input} {
+        continue
+      }
+      set box [[$other getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set reference $other
+      }
+    }
+    if {$nearest > $clock_sink_reach} {
+      continue
+    }
+    set estimate [expr {[pin_arrival $reference] + $stage}]
+    set score [expr {abs($estimate - $target) + 0.2 * $nearest}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq "" || $best eq $old} {
+    return 0
+  }
+  $input disconnect
+  $input connect $best
+  lappend ::reconnected_nets $old $best
+  puts [format "eco: %s, %.1f ps at SS, %s from %s, estimated %.1f ps, target %.1f ps" $name $arrival \
+    [[$input getInst] getName]/[[$input getMTerm] getName] [$best getName] $best_estimate $target]
+  return [expr {abs($best_estimate - $target) <= $port_register_tolerance}]
+}
+
 # ROUNDS
 # Each round reads the misses from the last extraction, makes its edits,
 # legalizes only the new and changed cells, routes the nets of every changed
@@ -531,7 +716,7 @@ while {[llength $misses] > 0} {
     # The margins steer the repair; after the last round only a miss of
     # the limit itself (negative slack, or an electrical miss) stops the
     # stage. Endpoints left between zero and the margin are listed.
-    set failing [lmap miss $misses {expr {[lindex $miss 2] in {slew reach} || [lindex $miss 5] < 0 ? $miss : [continue]}}]
+    set failing [lmap miss $misses {expr {[lindex $miss 2] in {slew reach skew} || [lindex $miss 5] < 0 ? $miss : [continue]}}]
     foreach miss $misses {
       puts "eco: after $eco_rounds rounds, under the margin: [lrange $miss 0 5]"
     }
@@ -555,6 +740,7 @@ while {[llength $misses] > 0} {
   global_route -start_incremental
 
   # Edits, setup first
+  set ::reconnected_nets {}
   set untraced {}
   set unrepaired {}
   set short 0
@@ -563,6 +749,13 @@ while {[llength $misses] > 0} {
     if {$delay eq "slew"} {
       if {![repair_slew $endpoint $cell]} {
         lappend unrepaired "$endpoint (slew, [expr {$cell - $slack}] ps against $cell ps)"
+      }
+      continue
+    }
+    if {$delay eq "skew"} {
+      if {![repair_skew $endpoint $cell]} {
+        lappend unrepaired "$endpoint (clock arrival [format %.1f [expr {$::port_register_tolerance - $slack}]] ps from\
+          the mean of $cell ps)"
       }
       continue
     }
@@ -641,6 +834,11 @@ while {[llength $misses] > 0} {
         dict set nets [$net getName] $net
       }
     }
+  }
+  # A reconnected clock pin changes no cell, so its old and new nets are
+  # added by name.
+  foreach net $::reconnected_nets {
+    dict set nets [$net getName] $net
   }
   puts "eco: round $round, $short hold endpoints left short of the margin for the next round"
   dict for {master count} $added {
