@@ -350,3 +350,122 @@ the constraints and the flow. The RTL stayed as frozen.
      - Run ``release1`` (``runs/release1.rst``): the three rounds write
        their reports under their names, move none, and give the signed
        ``eco.odb`` and ``final.odb`` byte for byte.
+
+Release 1.0 reading and release 1.1
+-----------------------------------
+
+R-1 to R-5 come from a reading of release 1.0 as landed, and RR-1 to RR-7
+from a reading of the requirements and of the plan for release 1.1 (spare
+cells, leakage recovery and hand-off corrections), checked against the
+kit's Liberty. Runs named here are recorded in ``runs/``; ``release11`` is
+the release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - S
+     - The hand-off SDC sourced the sign-off command's procedure file and
+       referred every port budget to the mean clock arrival measured inside
+       the block, so an SoC timer could not read it.
+     - A plain SDC per revision and mode (``scripts/handoff_sdc.tcl``),
+       with the measured arrivals and the derates written in as numbers.
+     - ``make handoff-check`` (``sta`` on the hand-off views alone, within
+       1 ps of sign-off's WNS and output-port slacks) and ``rebuilt``, run
+       ``release11``; its bad input ``tests/cases/handoff_clock_source.sed``.
+   * - R-2
+     - S
+     - The Liberty views had no supply pins, port limits, leakage or
+       shift-mode timing.
+     - ``scripts/handoff_liberty.py`` adds supply pins, the signed input
+       slew and output load as limits, and leakage per corner; shift-mode
+       views per corner.
+     - ``checks-negative-handoff``: an SoC driver and load beyond the limits
+       (``tests/cases/handoff_soc_overload.sdc``) are reported, the signed
+       ones are not; ``rebuilt``.
+   * - R-3
+     - m
+     - The SRAMs were given as 18.6 mW "at their stated figures", but
+       sign-off adds the stated figure to the Liberty's clock-pin energy
+       and leakage, about 4.65 mW for each 256x64.
+     - The specification, README, hand-off note and IR record say how
+       sign-off counts the SRAMs and that power and IR are conservative by
+       that much.
+     - Text of those documents.
+   * - R-4
+     - m
+     - Port-register skew at the top was 52.0 ps against 53.6 ps, because
+       the ECO stage buffered ``head_rst_n[0]_reg``, 99 um from its leaf.
+     - The tree stage gives every clock sink beyond 80 um of its leaf a
+       buffer of its own, aimed at the port mean for a port register.
+     - ``clocks`` and ``scripts/clock_report.tcl``, run ``release11``.
+   * - R-5
+     - m
+     - The global-route stage passed a temporary report name to the end
+       of an incremental route.
+     - The name is kept in a variable for the session and set before
+       ``-start_incremental``.
+     - Run ``release11`` (the stage's log counts reports moved from other
+       names).
+   * - RR-1
+     - S
+     - Swapping by setup slack reaches first the short paths that hold
+       repair fixed, and an RVT capture flop needs 2.7 to 4.6 ps more hold.
+     - Clock-network cells keep their flavour; the leakage stage times hold
+       at FF in both modes and refuses a swap that leaves an endpoint under
+       +5 ps.
+     - ``slack`` at every level after the stage; the stage's log of
+       refused swaps, run ``release11``.
+   * - RR-2
+     - S
+     - An RVT driver's transition is about 22% slower, and the nets with
+       most slack are the high-fanout ones.
+     - Slew and capacitance checked after each batch with a 10% margin;
+       drivers of ``scan_en``, resets and nets of 32 loads or more keep
+       their flavour.
+     - ``electrical`` at every corner in both modes, run ``release11``.
+   * - RR-3
+     - S
+     - An implant cannot change in a metal-only fix, and an RVT spare NAND2
+       costs about 14 ps more than LVT.
+     - Spares are LVT; the stage takes cells by leakage saved per ps lost
+       and stops at 45% of its input.
+     - The stage's record of endpoints by slack before and after
+       (``runs/leakage1.rst``).
+   * - RR-4
+     - m
+     - Port flops are the larger share of a port path, and the ECO's
+       budgets are tighter than the base's.
+     - The stream port flops, port buffers and the ``m_axis_tready``
+       enable tree keep their flavour; the ECO trial runs again on the 1.1
+       base.
+     - The ECO trial and the ECO revision's sign-off, run ``release11``.
+   * - RR-5
+     - m
+     - A +20 ps floor against a +15 ps goal leaves 5 ps for correlation,
+       and the SRAMs' 10% derate alone is about 22 ps.
+     - The stage times with the extracted parasitics and the SDC's derates
+       and is compared with sign-off on the worst endpoints.
+     - The correlation table in ``runs/leakage1.rst``.
+   * - RR-6
+     - m
+     - A plain SDC read with only the kit's Liberty leaves every partition
+       path untimed at the top, and a budget against the clock source shifts
+       every port slack by the mean arrival.
+     - The partition's view is named in the read order, and the mean
+       arrival is a number in the SDC.
+     - As R-1.
+   * - RR-7
+     - m
+     - Without spares in the center channel its repeaters lie up to about
+       95 um from the nearest spare.
+     - A cluster of buffers and inverters at each channel mouth and one
+       more up each side.
+     - The floorplan check's spare reach (25 um from every logic cell,
+       channel repeaters included).

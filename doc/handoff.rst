@@ -515,7 +515,9 @@ views with a 10% derate, so they are estimates.
    * - ``attn_head``
      - Power on the workload
      - none
-     - 30.9 mW (18.6 mW in the SRAMs at their stated figures)
+     - 30.9 mW, of which 18.6 mW in the four SRAMs: sign-off adds each
+       SRAM's stated 2.0 mW to its Liberty's clock-pin energy and leakage
+       (about 2.6 mW), so power and IR are conservative by that share
      - the same run
    * - ``attn_head``
      - Static IR drop

@@ -107,3 +107,12 @@ Runs that decided something have a record of their own beside this table.
      - as ``route4`` and ``route6``; every database equal byte for byte
      - 0 router, 0 deck
      - as ``route4``, ``route6`` and ``eco1``
+   * - ``release11``
+     - attn_head, attn_engine, attn_engine_eco
+     - spares, ECO stage, leakage stage, GDS, ECO revision, hand-off views, sign-off with ``--release`` (see ``runs/release11.rst``): PASS, FAIL (port skew), FAIL (port skew)
+     - +19.7, +20.0, +20.0 (sign-off, SS, extracted)
+     - 0
+     - +19.5, +5.3, +4.4 (sign-off, FF, extracted)
+     - 0 at the partition; the top's as in ``route6``, with straight guides
+     - 0 router, 0 deck
+     - 4,996 (35,320 placed cells); 3,066 own cells (19,912)

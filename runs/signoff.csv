@@ -28,15 +28,15 @@ attn_engine_eco,synth_cells,14577
 attn_engine_eco,timed_endpoints,22389
 attn_engine_eco,wire_length_um,282590
 attn_head,bench_chunk_cycles,4247
-attn_head,cell_area_um2,4961.91
+attn_head,cell_area_um2,4995.94
 attn_head,core_area_um2,13049.3
 attn_head,die_area_um2,13558.7
 attn_head,excepted_endpoints,0
 attn_head,exceptions,1
-attn_head,hold_slack_ns,0.015461
+attn_head,hold_slack_ns,0.019471
 attn_head,period_ns,1.0718
-attn_head,power_mw,30.9246
-attn_head,setup_slack_ns,0.018791
+attn_head,power_mw,30.551
+attn_head,setup_slack_ns,0.019653
 attn_head,synth_cells,29808
 attn_head,timed_endpoints,22976
-attn_head,wire_length_um,179760
+attn_head,wire_length_um,180255

@@ -8,7 +8,7 @@ the 128 most recent keys of its head. It is built in ASAP7 at 933 MHz
 hardened partition, `attn_head`. The input and output are 256-bit AXI4-Stream
 ports and the registers sit on 32-bit AHB-Lite.
 
-![attn_engine routed and signed off (run route6): the four attn_head copies, the spine with its cells, and the center channel with the port repeaters](runs/route6_attn_engine.png)
+![attn_engine of release 1.1 (run release11): the four attn_head copies, the spine with its cells, and the center channel with the port repeaters](runs/release11_attn_engine.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration note is
@@ -17,105 +17,101 @@ the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures of `attn_head` come from its sign-off on the database of run
-`route4` (`runs/route4.rst`), those of `attn_engine` from its sign-off on
-run `route6` (`runs/route6.rst`), and those of the I/O ECO revision from
-run `eco1` (`runs/eco_final.rst`) on that base. Run `release1`
-(`runs/release1.rst`), `make signoff` from a clean checkout with the flow
-of commit 9e6a618, rebuilt all three databases byte for byte and gave the
-same sign-off figures; the release runs of `signoff run --release` were
-made on its databases with the configuration of commit 9e6a618. The RTL
-is that of commit d233155.
+Figures come from run `release11` (`runs/release11.rst`), the release 1.1
+build of the flow of commit a00b6d7 with the hand-off views of commit
+1448474: `signoff run --release` at each level on its databases, and the
+project's own checks on them. The RTL is that of commit d233155.
 
-| Target | Limit | `attn_head` (`route4`) | `attn_engine` (`route6`) |
+| Target | Limit | `attn_head` | `attn_engine` |
 |---|---|---|---|
-| Clock, core_clk | 1071.8 ps | setup +18.8 ps at SS, hold +15.5 ps at FF, extracted; shift setup +753.3 ps | setup +31.3 ps at SS, hold +2.2 ps at FF, extracted; shift setup +159.6 ps |
-| Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +17.1 ps at SS, hold +2.2 ps at FF; shift: +159.6 ps, +2.2 ps |
+| Clock, core_clk | 1071.8 ps | setup +19.7 ps at SS, hold +19.5 ps at FF, extracted; shift setup +763.1 ps | setup +20.0 ps at SS, hold +5.3 ps at FF, extracted; shift setup +26.8 ps |
+| Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +20.0 ps at SS, hold +5.3 ps at FF; shift: +26.8 ps, +5.3 ps |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 34,958 placed | 14,577 synthesized, 19,965 placed |
+| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 35,320 placed | 14,577 synthesized, 19,912 placed |
 | Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` |
 | Die area (goal) | 13,700 and 76,500 um2 | 13,558.7 um2 | 75,729 um2 (301.27 x 251.37 um) |
 | Utilization at global placement (project's definition) | 52% | 52.8% | 30.0% of the spine (the partitions set the top's size) |
-| SLVT share at the final database (`scripts/check_floorplan.py`) | 25% of cells | 0.5% | 1.3% |
-| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.2 ps | 52.0 ps |
-| Insertion delay and spread at SS (`scripts/clock_report.tcl`) | none | 260 ps mean | core_clk mean 330.6 ps at the top's flops, 355.8 to 363.7 ps in the partitions; port registers within 37.1 ps of the mean |
-| Static IR drop | 0.8% and 2.2% | 0.40% | 1.45% VDD, 1.64% VSS, fed at the bump points |
-| Power on the workload | none | 30.9 mW (18.6 mW in the SRAMs, at their stated figures) | 143.0 mW, the partitions at their own 30.9 mW |
+| Spare cells (`scripts/check_floorplan.py`) | about 1% of instances, a cluster within about 25 um of every logic cell | 310 spares and 62 ties in 31 clusters (0.89%), farthest logic cell 22.9 um | 216 spares and 48 ties in 24 clusters (1.10%), farthest logic cell 26.6 um (fails the 25 um check) |
+| Standard-cell leakage at TT and SS, 100 C (`scripts/leakage_report.tcl`) | at most half of release 1.0's | 0.0153 and 0.1605 mW (41.6% and 45.4% of 1.0's) | 0.0112 and 0.1138 mW (47.1% and 50.0% of 1.0's) |
+| Threshold flavours at the final database (cells) | SLVT at most 25% | LVT 41.4%, RVT 58.6%, SLVT 0 | LVT 33.7%, RVT 65.9%, SLVT 0.4% |
+| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.3 ps | 71.7 ps (fails, see Status) |
+| Static IR drop | 0.8% and 2.2% | 0.41% | not read yet with the partitions (see Status) |
+| Power on the workload | no higher than release 1.0's (30.9 and 143.0 mW) | 30.6 mW | not read yet with the partitions (see Status) |
 | DRC, LVS | no marker beyond stock | pass, pass | pass, pass |
-| Scan shift (own check) | every chain | 4 chains pass | 21 chains pass, through the partitions |
+| Scan shift (own check) | every chain | 4 chains pass, 31 spare flops off the chains | 21 chains pass, through the partitions |
 | Reset with unknown start state (own check) | no unknown after reset | see `attn_engine` | XPROP RESET PASS |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
-figure through an SRAM is an estimate. The IR figure draws each partition's
-whole current at one node (`runs/ir_grid.rst`), and assumes the SoC's mesh
-and bump lattice that the hand-off note states.
+figure through an SRAM is an estimate. Sign-off counts each SRAM at the
+figure that the configuration states (2.0 mW for a 256x64) added to the
+clock-pin energy and leakage of the SRAM's own Liberty (about 2.6 mW more),
+so a 256x64 counts at about 4.65 mW and the partition's four at 18.6 mW;
+power and IR are conservative by the Liberty's share. The IR figure draws
+each partition's whole current at one node (`runs/ir_grid.rst`), and
+assumes the SoC's mesh and bump lattice that the hand-off note states.
 
 ## Status
 
-Release 1.0 (see Release below). Every level is signed off and the
-pending list is empty.
+Release 1.1 is not declared. The partition passes `signoff run --release`.
+The top and the ECO revision fail port-register skew, which the pending list
+names. Their sign-off runs in run `release11` also started beside the
+partition's, before its report existed, so they read no partition power and
+fail `levels` and `record` too; they must run again after the partition's.
+A fix of the skew in the ECO stage (commit 32dc0f4) is being built.
 
-- `attn_head` is signed off: SIGNOFF PASS, 30 checks, including the
-  committed hand-off views (`rebuilt`).
-- `attn_engine` is signed off: SIGNOFF PASS, 30 checks, with an empty
-  pending list, on the floorplan with the south ports and `m_axis_tready`
-  in the mouths of the center channel, the output stage at the spine's east
-  end, and the SoC's bumps as feed points. The own checks pass on it: flat
-  timing in both modes at SS and FF, scan shift through all chains at both
-  levels, the floorplan checks with `--final`, the clock report and the
-  reset simulation. Its signed `final.odb` is the start of the I/O ECO.
-- The I/O ECO revision (`attn_engine_eco`) is signed off: SIGNOFF PASS,
-  31 checks, with `frozen` against the base's signed `final.odb` (ports,
-  logic, clock trees, outline, other pins and M8/M9 unchanged), `rtl` and
-  `equiv` against the unchanged RTL, and `levels` on the unchanged
-  partition. It moves the `m_axis_` pins to the east edge and the
-  `m_axis_tready` chain beside them: 1 cell resized and 3 moved, 5 of at
-  most 1,996 by `scripts/check_eco.py` (which counts the resized cell as
-  moved too); setup +31.3 ps at SS and hold +2.2 ps at FF with the ECO's
-  budgets; flat timing passes (`runs/eco_final.rst`).
-- Hand-off: the views of each level are in `handoff/` (LEF, Liberty at SS,
-  TT and FF, SDC per mode, gzipped netlist, scan chains, pin table); GDS and
-  SPEF are too large to commit and `make handoff` rebuilds them.
-- Reproduction: `make signoff` from a clean checkout (run `release1`)
-  rebuilt every stage's database of the three levels equal byte for byte to
-  the signed ones, after one flow fix found on the way (the ECO stage
-  stopped on the global router's stale report name, design review FP-15).
-  The hand step that the top's database had passed through (the ECO
-  stage's last rename, `runs/route6.rst`) is therefore no longer needed.
-- CI: `.ci/run` with an empty HOME in a clean clone of commit 9e6a618
-  printed `ci: 5 passed, 0 failed` in about 13 minutes.
-- Weak points and open items: port-register skew of the top is 52.0 ps against 53.6 ps, close
-  to its limit; SRAM timing rests on typical-only views with a 10% derate;
-  the top's IR figure assumes the SoC's mesh and bump lattice that the
-  hand-off note states; the SDC files need the sign-off command's
-  procedures, and no plain SDC for the SoC is written; five mutants survive
-  at the partition and six at the top, within the bars, with no stimulus
-  found that shows them and no proof that none can (`runs/mutants.rst`).
-  The hand-off note lists what its views leave out (Not covered and open
-  items).
+- `attn_head` is signed off for 1.1: SIGNOFF PASS, 30 checks with
+  `--release`, with the spare cells, the leakage stage's flavours and the
+  new hand-off views (`rebuilt`).
+- `attn_engine` fails `clocks`: `head_rst_n[0]_reg` is 71.7 ps from the
+  port registers' mean arrival at SS, against 53.6 ps. The tree stage now
+  gives every clock sink beyond 80 um of its leaf a buffer of its own
+  (design review R-4), but this one took its tap from a net whose driver
+  stands 133 um away, and the routed wire made it 72 ps late where the
+  placement estimate said 37 ps. Release 1.0 read 52.0 ps here. Every other
+  check passes.
+- `attn_engine_eco` fails the same item on the base's frozen tree. The ECO
+  trial and the revision itself meet every port budget.
+- Spares: the top's reach check fails by 1.6 um on a repeater that global
+  routing added after the spares were placed. Every other spare check
+  passes at both levels.
+- Leakage: the partition meets the goal at both corners; the top reaches
+  47.1% at TT and 50.0% at SS, at the goal's edge, with every candidate
+  that its floors allow swapped (`runs/leakage1.rst` gives what limits it).
+- Hand-off: plain SDC per revision and mode, Liberty views with supply
+  pins, port limits, leakage and shift-mode views, and `make
+  handoff-check`, which times the views alone in `sta` against sign-off.
+  `make handoff-check` has not run yet on the 1.1 views.
+- CI: `.ci/run` with an empty HOME in a clean clone of commit 1448474 printed `ci: 5 passed, 0 failed` in 1,360 s, on a machine loaded with the sign-off runs (about 630 s before).
+
+Open and weak points, with their records:
+
+- The top's port-register skew (above), and the dummy clock loads that the
+  leakage stage swapped against the plan's clock rule (`runs/leakage1.rst`).
+- A rebuild of release 1.0's commit in this session stopped in the top's
+  ECO stage (13 router violations after a DRT-1231 retry), and its routed
+  top had 56 hold endpoints under the ECO margin, so it did not take the
+  path that run `release1` had taken. The cause was not found, and release
+  1.0's reproduction on this machine is open (`runs/release11.rst`).
+- SRAM timing on typical-only views; the IR figure's SoC assumptions; GDS
+  and SPEF not committed (`make handoff` rebuilds them).
+- Mutants: the survivors of release 1.0's draw are listed with reasons in
+  `runs/mutants.rst`; the testbench is unchanged from release 1.0.
 
 ## Release
 
-Release 1.0 is commit 9e6a618 with the records and notes that follow it
-up to this README's commit, which change no flow, constraint or
-configuration file. Its databases are those of run `release1`
-(`runs/release1.rst`): `make signoff` from a clean checkout, equal byte
-for byte to the signed ones of runs `route4`, `route6` and `eco1`.
-`signoff run --release` on them, in this checkout with the locked limits
-beside it:
+Release 1.0 is commit 9e6a618 (README and records up to commit c81d737,
+tag `v1.0`). `git checkout v1.0` and `make signoff` are its build; its
+figures and `--release` runs are in `runs/release1.rst`. It stays the
+released version until 1.1 passes at every level.
+
+Release 1.1 runs of `signoff run --release`, in this checkout with the
+locked limits beside it, on the databases of run `release11`:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
 |---|---|---|---|---|---|
-| `attn_head` | SIGNOFF PASS, 30 checks | +18.8 ps | +15.5 ps | 30.9 mW | 15 of 15 figures within 2% |
-| `attn_engine` | SIGNOFF PASS, 31 checks | +31.3 ps | +2.2 ps | 143.0 mW | 16 of 16 figures within 2% |
-| `attn_engine_eco` | SIGNOFF PASS, 32 checks | +31.3 ps | +2.2 ps | 143.0 mW | 16 of 16 figures within 2% |
-
-The own checks passed in the same run: floorplan at both levels, scan shift
-through every chain, the reset simulation, flat timing in both modes at SS
-and FF (func setup +17.1 ps, hold +2.2 ps), the clock report, and the ECO
-revision's checks (instance budget 5 of 1,996, budgets, east pins and
-order, flat timing). The survivors of the mutant draw are listed with our
-reasons in `runs/mutants.rst`; no stimulus was found that shows them.
+| `attn_head` | SIGNOFF PASS, 30 checks | +19.7 ps | +19.5 ps | 30.6 mW | 15 of 15 figures within 2% |
+| `attn_engine` | FAIL: `clocks`, and `levels` and `record` (see Status) | +20.0 ps | +5.3 ps | not read yet with the partitions (see Status) | power off by the partitions |
+| `attn_engine_eco` | FAIL: `clocks`, and `levels` and `record` (see Status) | +20.0 ps | +4.4 ps | not read yet with the partitions | power off by the partitions |
 
 ## Building
 
