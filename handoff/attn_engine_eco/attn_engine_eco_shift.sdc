@@ -35,17 +35,17 @@ set_load 10 [all_outputs]
 
 # STREAMS
 # Budgets against core_clk count from its mean arrival at the registers,
-# 354.92 ps late at SS for maximum delays and 191.27 ps early at FF for
+# 353.92 ps late at SS for maximum delays and 191.45 ps early at FF for
 # minimum delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 354.92 and 307.75 ps at SS, 219.33 and 191.27 ps at FF.
+# and early, 353.92 and 307.89 ps at SS, 218.71 and 191.45 ps at FF.
 set stream_budget [expr {0.40 * $core_period}]
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}]
-set_input_delay -clock core_clk -max 4354.92 $stream_inputs ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.27 $stream_inputs ;# budget 0.00
-set_output_delay -clock core_clk -max 3645.08 $stream_outputs ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.27 $stream_outputs ;# budget 0.00
+set_input_delay -clock core_clk -max 4353.92 $stream_inputs ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.45 $stream_inputs ;# budget 0.00
+set_output_delay -clock core_clk -max 3646.08 $stream_outputs ;# budget 4000.00
+set_output_delay -clock core_clk -min -191.45 $stream_outputs ;# budget 0.00
 
 # AHB-LITE
 # HRESETn is released synchronously to fabric_clk, so it takes the bus budget.
@@ -112,10 +112,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set core_scan_budget [expr {0.40 * $core_period}]
 set fabric_scan_budget [expr {0.40 * $fabric_period}]
-set_input_delay -clock core_clk -max 4354.92 $core_scan_in ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.27 $core_scan_in ;# budget 0.00
-set_output_delay -clock core_clk -max 3645.08 $core_scan_out ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.27 $core_scan_out ;# budget 0.00
+set_input_delay -clock core_clk -max 4353.92 $core_scan_in ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.45 $core_scan_in ;# budget 0.00
+set_output_delay -clock core_clk -max 3646.08 $core_scan_out ;# budget 4000.00
+set_output_delay -clock core_clk -min -191.45 $core_scan_out ;# budget 0.00
 set_input_delay -clock fabric_clk -max 4121.39 [get_ports {scan_in[20]}] ;# budget 4000.00
 set_input_delay -clock fabric_clk -min 60.48 [get_ports {scan_in[20]}] ;# budget 0.00
 set_output_delay -clock fabric_clk -max 3878.61 [get_ports {scan_out[20]}] ;# budget 4000.00
@@ -123,7 +123,7 @@ set_output_delay -clock fabric_clk -min -60.48 [get_ports {scan_out[20]}] ;# bud
 
 # The scan enable reaches the scan flops and clock gates of both clocks, and
 # takes the scan ports' budget against each.
-set_input_delay -clock core_clk -max 4354.92 [get_ports scan_en] ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.27 [get_ports scan_en] ;# budget 0.00
+set_input_delay -clock core_clk -max 4353.92 [get_ports scan_en] ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.45 [get_ports scan_en] ;# budget 0.00
 set_input_delay -clock fabric_clk -max 4121.39 -add_delay [get_ports scan_en] ;# budget 4000.00
 set_input_delay -clock fabric_clk -min 60.48 -add_delay [get_ports scan_en] ;# budget 0.00
