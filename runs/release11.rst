@@ -127,7 +127,7 @@ project's clock report agrees (64.8 ps at SS in its own reading). Commit
 net of the register's own gating branch with a pin near it; on a copy of
 this run's routed top it brought the register from 68.6 to 30.8 ps late
 in the stage's own extraction, and left the partition's ECO stage
-unchanged. That build is run ``release11b``.
+unchanged. That build is run ``release11b`` (below).
 
 Other timing in this run: top setup +20.0 ps at SS and hold +5.3 ps at
 FF (func), shift setup +26.8 ps; revision hold +4.4 ps with 1 cell resized
@@ -158,3 +158,36 @@ violations after a DRT-1231 retry, and its routed top had 56 hold
 endpoints under the ECO margin before the stage, so the top did not take
 the path that run ``release1`` took. The cause was not found. Release 1.0's
 top leakage figure is therefore read on that rebuild's routed database.
+
+release11b: the top with the port-register repair
+-------------------------------------------------
+
+Commit 32dc0f4 changes only the ECO stage. Run ``release11b`` is a copy of
+this run's build with the clone taken to that commit:
+
+- The partition's ECO stage ran again with the new script and passed
+  ``routed.odb`` through unchanged (md5 4de63c9a), so every later
+  partition output and the top's stages to ``routed.odb`` were re-dated,
+  not rebuilt; the partition's sign-off report of this run stands for it.
+- The top's ECO stage ran with the committed script, 8 threads, on a copy
+  of this run's routed top (md5 36cfbbcf) in a folder of its own, and its
+  ``eco.odb`` and logs were taken into the build::
+
+      eco: before, head_rst_n\[0\]_reg/CLK at 428.7 ps at SS, mean 360.1 ps
+      eco: before, 1 port registers beyond 40 ps of their clock's mean arrival
+      eco: head_rst_n\[0\]_reg/CLK, 428.7 ps at SS, clkbuf_port_12/A from clknet_leaf_10_core_clk_regs, estimated 393.9 ps, target 360.1 ps
+      eco: round 1, router violations: 0
+      eco: after_round_1, 0 port registers beyond 40 ps of their clock's mean arrival
+      eco: 2 rounds, 1900 s
+
+- The leakage stage, finish, the ECO revision, the hand-off views and the
+  pictures then ran from the recipe (``make -j2 engine-final eco-final
+  handoff engine-image eco-image THREADS=8``). The leakage stage made the
+  same 9,766 swaps.
+
+The stage's own reading put the register 30.8 ps from the mean, inside its
+40 ps tolerance. The new tap's net has its nearest pin about 77 um from
+the register, because no ungated tree net of ``core_clk`` runs nearer: the
+stream flops beside it are behind clock gates. So the repair is made after
+routing, not at the tree stage as design review R-4 asks; the tree stage's
+choice of tap remains the cause.
