@@ -378,7 +378,7 @@ the release 1.1 build.
        with the measured arrivals and the derates written in as numbers.
      - ``make handoff-check`` (``sta`` on the hand-off views alone, within
        1 ps of sign-off's WNS and output-port slacks) and ``rebuilt``, run
-       ``release11``; its bad input ``tests/cases/handoff_clock_source.sed``.
+       ``release11b``; its bad input ``tests/cases/handoff_clock_source.sed``.
    * - R-2
      - S
      - The Liberty views had no supply pins, port limits, leakage or
@@ -403,8 +403,13 @@ the release 1.1 build.
      - Port-register skew at the top was 52.0 ps against 53.6 ps, because
        the ECO stage buffered ``head_rst_n[0]_reg``, 99 um from its leaf.
      - The tree stage gives every clock sink beyond 80 um of its leaf a
-       buffer of its own, aimed at the port mean for a port register.
-     - ``clocks`` and ``scripts/clock_report.tcl``, run ``release11``.
+       buffer of its own, aimed at the port mean for a port register. That
+       alone left ``head_rst_n[0]_reg`` 71.7 ps late, fed from a driver
+       133 um away, so the ECO stage now feeds such a register's buffer
+       again from a net of its gating branch beside it. The tree stage's
+       choice of tap stays the cause and is not fixed.
+     - ``clocks`` and ``scripts/clock_report.tcl``: fail in run
+       ``release11`` (71.7 ps), pass in run ``release11b`` (36.1 ps).
    * - R-5
      - m
      - The global-route stage passed a temporary report name to the end

@@ -160,26 +160,29 @@ It compares the worst slack and the worst slack at an output port within
 not give. It also checks its own bad inputs first: the partition's SDC with
 the arrivals taken out must miss sign-off's port slacks, a missing report
 must fail, and an SoC driver and load beyond the view's limits must be
-reported. On the partition's final database the check gave:
+reported. On the release 1.1 databases (runs ``release11`` and
+``release11b``) the check gave, in ps:
 
-=====  ======  =================  ========  ========  ==========
-Mode   Corner  Figure             Views     Sign-off  Difference
-=====  ======  =================  ========  ========  ==========
-func   SS      setup WNS          18.79     18.79     0.00
-func   SS      worst output port  114.44    114.43    0.01
-func   FF      hold WNS           15.46     15.46     0.00
-func   FF      worst output port  39.08     39.08     0.00
-shift  SS      setup WNS          753.33    753.33    0.00
-shift  SS      worst output port  2346.49   2346.50   -0.01
-shift  FF      hold WNS           15.46     15.46     0.00
-shift  FF      worst output port  39.08     39.08     0.00
-=====  ======  =================  ========  ========  ==========
+==========  =====  ======  =================  ========  ========  ==========
+Level       Mode   Corner  Figure             Views     Sign-off  Difference
+==========  =====  ======  =================  ========  ========  ==========
+attn_head   func   SS      setup WNS          19.66     19.65     0.01
+attn_head   func   SS      worst output port  89.66     89.66     0.00
+attn_head   func   FF      hold WNS           19.47     19.47     0.00
+attn_head   func   FF      worst output port  47.30     47.30     0.00
+attn_head   shift  SS      setup WNS          763.14    763.14    0.00
+attn_engine func   SS      setup WNS          20.04     20.04     0.00
+attn_engine func   SS      worst output port  102.90    102.90    0.00
+attn_engine func   FF      hold WNS           5.25      5.25      0.00
+attn_engine func   FF      worst output port  78.16     78.16     0.00
+attn_engine shift  SS      setup WNS          26.83     26.83     0.00
+==========  =====  ======  =================  ========  ========  ==========
 
-All figures are in ps, and the shift setup WNS is a port path (from
-``scan_en``). The arrival is measured with the macros left out of the mean,
-as sign-off does. With the SRAMs counted in, the register nearest the mean
-was another one and the port slacks moved by 0.7 ps. The two top revisions
-have not been checked on their final databases yet.
+The partition's shift setup WNS is a port path (from ``scan_en``). The
+arrival is measured with the macros left out of the mean, as sign-off
+does. With the SRAMs counted in, the register nearest the mean was another
+one and the port slacks moved by 0.7 ps. The ECO revision's views agree with its sign-off within 0.01 ps as well
+(func setup +20.03 ps, hold +4.42 ps).
 
 Each Liberty view is written by ``write_timing_model`` in a session of its
 own and completed by ``scripts/handoff_liberty.py`` with the following.
@@ -492,6 +495,38 @@ Integration
 - The partition's LEF covers M1 to M6 and gives its supply pins on M6, where
   the top's M7 straps land their vias.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes of later steppings,
+named ``spare_N_ROLE`` (``spare_north0_*`` and ``spare_south0_*`` and the
+clusters above them in the top's center channel). The specification's
+section Spare cells gives a cluster's cells and how a fix uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie cells
+     - Scan flops among them
+   * - ``attn_head`` (each copy)
+     - 31
+     - 310
+     - 62
+     - 31
+   * - ``attn_engine``, own cells
+     - 24, of them 4 in the center channel (buffers and inverters only)
+     - 216
+     - 48
+     - 20
+
+Every spare input is tied to its cluster's ``TIEHIx1`` or ``TIELOx1``, every
+output is open, and the spare flops are on no scan chain, with their clock
+tied low. They appear in the netlists and the GDS, not in the scan chain
+lists. The ECO revision keeps the base's spares unchanged.
+
 Timing, power and IR drop
 -------------------------
 
@@ -510,54 +545,54 @@ views with a 10% derate, so they are estimates.
    * - ``attn_head``
      - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - +18.8 ps, +15.5 ps; +753.3 ps
-     - ``signoff run signoff/attn_head.toml`` on run ``route4``
+     - +19.7 ps, +19.5 ps; +763.1 ps
+     - ``signoff run signoff/attn_head.toml --release`` on run ``release11``
    * - ``attn_head``
      - Power on the workload
      - none
-     - 30.9 mW, of which 18.6 mW in the four SRAMs: sign-off adds each
+     - 30.6 mW, of which 18.6 mW in the four SRAMs: sign-off adds each
        SRAM's stated 2.0 mW to its Liberty's clock-pin energy and leakage
        (about 2.6 mW), so power and IR are conservative by that share
      - the same run
    * - ``attn_head``
      - Static IR drop
      - at most 0.8%
-     - 0.40%
+     - 0.41%
      - the same run
    * - ``attn_engine``
      - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - +31.3 ps, +2.2 ps; +159.6 ps
-     - ``signoff run signoff/attn_engine.toml`` on run ``route6``
+     - +20.0 ps, +5.3 ps; +26.8 ps
+     - ``signoff run signoff/attn_engine.toml --release`` on run ``release11b``
    * - ``attn_engine``
      - Power on the workload
      - none
-     - 143.0 mW, the partitions at their own 30.9 mW each
+     - 141.3 mW, the partitions at their own 30.6 mW each
      - the same run
    * - ``attn_engine``
      - Static IR drop, ``VDD`` and ``VSS``, at the bump points
      - at most 2.2%
-     - 1.45%, 1.64%
+     - 1.62% (the worse rail)
      - the same run
    * - ``attn_engine``
      - Flat timing across the levels, setup at SS and hold at FF (func)
      - at least 0 ps
-     - +17.1 ps, +2.2 ps
-     - ``make project-checks`` on run ``route6``
+     - +20.0 ps, +5.3 ps
+     - ``make project-checks`` on run ``release11b``
    * - ``attn_engine_eco``
      - Setup WNS at SS, hold WNS at FF (func, ECO budgets); shift setup
      - at least 0 ps
-     - +31.3 ps, +2.2 ps; +159.6 ps
-     - ``signoff run signoff/attn_engine_eco.toml`` on run ``eco1``
+     - +20.0 ps, +4.4 ps; +26.8 ps
+     - ``signoff run signoff/attn_engine_eco.toml --release`` on run ``release11b``
    * - ``attn_engine_eco``
      - Power on the workload
      - none
-     - 143.0 mW
+     - 141.3 mW
      - the same run
    * - ``attn_engine_eco``
      - Static IR drop, ``VDD`` and ``VSS``
      - at most 2.2%
-     - 1.45%, 1.64%
+     - 1.62% (the worse rail)
      - the same run
 
 Not covered and open items

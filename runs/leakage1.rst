@@ -1,8 +1,9 @@
 leakage1: leakage recovery on the 1.1 databases
 ================================================
 
-The leakage stage (``flow/leakage.tcl``) ran in run ``release11`` on each
-level's routed database after the ECO stage, at 8 threads. It times both
+The leakage stage (``flow/leakage.tcl``) ran in run ``release11`` (the
+top's again in ``release11b``, after the ECO stage's port-register repair)
+on each level's routed database after the ECO stage, at 8 threads. It times both
 modes at SS and FF with the SPEF that it extracts with the kit's rules and
 the SDC's derates, swaps cells in batches of 1,500 by leakage saved per ps
 of slack lost, and takes back the cells of a batch that leave an endpoint
@@ -145,12 +146,12 @@ script's session does not time the ``scan_in`` port paths of the partition
      - 4
      - 65
      - 0
-     - 25
+     - 24
    * - 25 to 50
      - 2
      - 88
      - 0
-     - 43
+     - 44
    * - 50 to 100
      - 22
      - 154
@@ -172,7 +173,7 @@ script's session does not time the ``scan_in`` port paths of the partition
      - 9,548
      - 9,548
 
-Most endpoints keep their slack. The partition's 151 endpoints between
+Most endpoints keep their slack. The partition's 153 endpoints between
 +20 and +50 ps and the top's 68 are where a later metal fix has the least
 room.
 
@@ -235,9 +236,9 @@ sign-off, in ps:
      - 26.8
 
 The stage reads within 0.2 ps of sign-off on every endpoint compared, so
-the +20 ps floor holds the +15 ps goal with room. The top's figures are
-those of its database before the ECO stage's port-register repair (see
-``runs/release11.rst``).
+the +20 ps floor holds the +15 ps goal with room. The top's figures are those of run
+``release11b``, whose leakage stage made the same 9,766 swaps as run
+``release11``'s.
 
 Weak points
 -----------

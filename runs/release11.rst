@@ -191,3 +191,71 @@ the register, because no ungated tree net of ``core_clk`` runs nearer: the
 stream flops beside it are behind clock gates. So the repair is made after
 routing, not at the tree stage as design review R-4 asks; the tree stage's
 choice of tap remains the cause.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release -j 4`` in the project's checkout, pointed at the
+``release11b`` build, the top and the revision after the partition's run
+above and side by side with each other (commits 94c2ad8 and 3206d9c, with
+the top's and the revision's hand-off views and an empty pending list)::
+
+    SIGNOFF PASS attn_engine: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS attn_engine_eco: 32 passed; not applicable: antenna, faults
+
+``clocks`` at the top::
+
+    port_skew/func/SS/core_clk: 0.036147 ns (at most 0.05359), head_rst_n[0]_reg/CLK at 0.3666, mean 0.3305; 0 of 788 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (func)
+     - Hold, FF (func)
+     - Shift setup, SS
+     - Power
+     - IR drop
+     - Port skew, SS
+   * - ``attn_head``
+     - +19.7 ps
+     - +19.5 ps
+     - +763.1 ps
+     - 30.6 mW
+     - 0.41%
+     - 23.3 ps
+   * - ``attn_engine``
+     - +20.0 ps
+     - +5.3 ps
+     - +26.8 ps
+     - 141.3 mW
+     - 1.62%
+     - 36.1 ps
+   * - ``attn_engine_eco``
+     - +20.0 ps
+     - +4.4 ps
+     - +26.8 ps
+     - 141.3 mW
+     - 1.62%
+     - within the limit (``clocks`` passes)
+
+Release 1.0 gave 30.9 mW and 143.0 mW; the top's setup fell from +31.3
+to +20.0 ps, the leakage stage's floor, and its hold rose from +2.2 to
++5.3 ps. ``record`` passed at each level against release 1.0's figures;
+then ``signoff run --record`` on the same databases, in runs of their own,
+wrote the 1.1 figures to ``runs/signoff.csv`` (SIGNOFF PASS at each level).
+
+Own checks of release11b:
+
+- ``make handoff-check``: the hand-off views alone in ``sta`` give sign-off's
+  WNS and worst output-port slack within 0.01 ps in both modes at the
+  partition (func setup +19.65, hold +19.47 ps) and the top (+20.04,
+  +5.25 ps), and the ECO revision (+20.03, +4.42 ps); its bad inputs fail as they must.
+- ``make eco-check``: instance budget 5 of at most 1,991 (1 resized, 4
+  moved), budgets, east pins and their order, flat timing: PASS, with flat timing passing in both modes at SS and FF.
+- Flat timing, clock report and scan shift on the base: PASS (func setup
+  +20.0 ps at SS, hold +5.3 ps at FF; the clock report's port registers
+  within the limit).
+- Floorplan: the top's ``spare reach`` fails as in run ``release11``
+  (26.6 um on ``wire6466``); the rest passes.
+- Leakage report: PASS at both levels (figures in ``runs/leakage1.rst``).

@@ -116,3 +116,12 @@ Runs that decided something have a record of their own beside this table.
      - 0 at the partition; the top's as in ``route6``, with straight guides
      - 0 router, 0 deck
      - 4,996 (35,320 placed cells); 3,066 own cells (19,912)
+   * - ``release11b``
+     - attn_engine, attn_engine_eco
+     - ``release11`` with the ECO stage's port-register repair; leakage stage, GDS, ECO revision, hand-off views, sign-off with ``--release`` (SIGNOFF PASS at both, see ``runs/release11.rst``)
+     - +20.0, +20.0 (sign-off, SS, extracted)
+     - 0
+     - +5.3, +4.4 (sign-off, FF, extracted)
+     - as ``release11``
+     - 0 router, 0 deck
+     - 3,066 own cells (19,911 placed cells)

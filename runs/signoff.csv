@@ -1,32 +1,32 @@
 name,figure,value
 attn_engine,bench_chunk_cycles,4247
-attn_engine,cell_area_um2,3073.17
+attn_engine,cell_area_um2,3065.58
 attn_engine,core_area_um2,73360.5
 attn_engine,die_area_um2,75729.2
 attn_engine,excepted_endpoints,1146
 attn_engine,exceptions,31
-attn_engine,hold_slack_ns,0.002223
+attn_engine,hold_slack_ns,0.00525
 attn_engine,max_delays_ns,8.8404
 attn_engine,period_ns,1.0718
-attn_engine,power_mw,142.983
-attn_engine,setup_slack_ns,0.031317
+attn_engine,power_mw,141.299
+attn_engine,setup_slack_ns,0.020035
 attn_engine,synth_cells,14577
 attn_engine,timed_endpoints,22389
-attn_engine,wire_length_um,298882
+attn_engine,wire_length_um,298050
 attn_engine_eco,bench_chunk_cycles,4247
-attn_engine_eco,cell_area_um2,3073.22
+attn_engine_eco,cell_area_um2,3065.62
 attn_engine_eco,core_area_um2,73360.5
 attn_engine_eco,die_area_um2,75729.2
 attn_engine_eco,excepted_endpoints,1146
 attn_engine_eco,exceptions,31
-attn_engine_eco,hold_slack_ns,0.002241
+attn_engine_eco,hold_slack_ns,0.004416
 attn_engine_eco,max_delays_ns,8.8404
 attn_engine_eco,period_ns,1.0718
-attn_engine_eco,power_mw,142.972
-attn_engine_eco,setup_slack_ns,0.031297
+attn_engine_eco,power_mw,141.288
+attn_engine_eco,setup_slack_ns,0.020034
 attn_engine_eco,synth_cells,14577
 attn_engine_eco,timed_endpoints,22389
-attn_engine_eco,wire_length_um,282590
+attn_engine_eco,wire_length_um,281820
 attn_head,bench_chunk_cycles,4247
 attn_head,cell_area_um2,4995.94
 attn_head,core_area_um2,13049.3

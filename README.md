@@ -18,25 +18,27 @@ the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 Figures come from run `release11` (`runs/release11.rst`), the release 1.1
-build of the flow of commit a00b6d7 with the hand-off views of commit
-1448474: `signoff run --release` at each level on its databases, and the
-project's own checks on them. The RTL is that of commit d233155.
+build, and for the top and the ECO revision from its continuation
+`release11b` with the ECO stage's port-register repair (flow of commit
+32dc0f4, hand-off views of commit 3206d9c): `signoff run --release` at
+each level on those databases, and the project's own checks on them. The
+RTL is that of commit d233155.
 
 | Target | Limit | `attn_head` | `attn_engine` |
 |---|---|---|---|
 | Clock, core_clk | 1071.8 ps | setup +19.7 ps at SS, hold +19.5 ps at FF, extracted; shift setup +763.1 ps | setup +20.0 ps at SS, hold +5.3 ps at FF, extracted; shift setup +26.8 ps |
 | Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +20.0 ps at SS, hold +5.3 ps at FF; shift: +26.8 ps, +5.3 ps |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 35,320 placed | 14,577 synthesized, 19,912 placed |
+| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 35,320 placed | 14,577 synthesized, 19,911 placed |
 | Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` |
 | Die area (goal) | 13,700 and 76,500 um2 | 13,558.7 um2 | 75,729 um2 (301.27 x 251.37 um) |
 | Utilization at global placement (project's definition) | 52% | 52.8% | 30.0% of the spine (the partitions set the top's size) |
 | Spare cells (`scripts/check_floorplan.py`) | about 1% of instances, a cluster within about 25 um of every logic cell | 310 spares and 62 ties in 31 clusters (0.89%), farthest logic cell 22.9 um | 216 spares and 48 ties in 24 clusters (1.10%), farthest logic cell 26.6 um (fails the 25 um check) |
 | Standard-cell leakage at TT and SS, 100 C (`scripts/leakage_report.tcl`) | at most half of release 1.0's | 0.0153 and 0.1605 mW (41.6% and 45.4% of 1.0's) | 0.0112 and 0.1138 mW (47.1% and 50.0% of 1.0's) |
 | Threshold flavours at the final database (cells) | SLVT at most 25% | LVT 41.4%, RVT 58.6%, SLVT 0 | LVT 33.7%, RVT 65.9%, SLVT 0.4% |
-| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.3 ps | 71.7 ps (fails, see Status) |
-| Static IR drop | 0.8% and 2.2% | 0.41% | not read yet with the partitions (see Status) |
-| Power on the workload | no higher than release 1.0's (30.9 and 143.0 mW) | 30.6 mW | not read yet with the partitions (see Status) |
+| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.3 ps | 36.1 ps (52.0 ps in 1.0) |
+| Static IR drop | 0.8% and 2.2% | 0.41% | 1.62% at the bump points |
+| Power on the workload | no higher than release 1.0's (30.9 and 143.0 mW) | 30.6 mW | 141.3 mW, the partitions at their own 30.6 mW |
 | DRC, LVS | no marker beyond stock | pass, pass | pass, pass |
 | Scan shift (own check) | every chain | 4 chains pass, 31 spare flops off the chains | 21 chains pass, through the partitions |
 | Reset with unknown start state (own check) | no unknown after reset | see `attn_engine` | XPROP RESET PASS |
@@ -52,46 +54,65 @@ assumes the SoC's mesh and bump lattice that the hand-off note states.
 
 ## Status
 
-Release 1.1 is not declared. The partition passes `signoff run --release`.
-The top and the ECO revision fail port-register skew, which the pending list
-names. Their sign-off runs in run `release11` also started beside the
-partition's, before its report existed, so they read no partition power and
-fail `levels` and `record` too; they must run again after the partition's.
-A fix of the skew in the ECO stage (commit 32dc0f4) is being built.
+Release 1.1 (see Release below). Every level passes `signoff run --release`
+and the pending list is empty. Two of the project's own targets are missed
+at the top and listed below (spare reach and the leakage margin).
 
-- `attn_head` is signed off for 1.1: SIGNOFF PASS, 30 checks with
-  `--release`, with the spare cells, the leakage stage's flavours and the
-  new hand-off views (`rebuilt`).
-- `attn_engine` fails `clocks`: `head_rst_n[0]_reg` is 71.7 ps from the
-  port registers' mean arrival at SS, against 53.6 ps. The tree stage now
-  gives every clock sink beyond 80 um of its leaf a buffer of its own
-  (design review R-4), but this one took its tap from a net whose driver
-  stands 133 um away, and the routed wire made it 72 ps late where the
-  placement estimate said 37 ps. Release 1.0 read 52.0 ps here. Every other
-  check passes.
-- `attn_engine_eco` fails the same item on the base's frozen tree. The ECO
-  trial and the revision itself meet every port budget.
-- Spares: the top's reach check fails by 1.6 um on a repeater that global
-  routing added after the spares were placed. Every other spare check
-  passes at both levels.
-- Leakage: the partition meets the goal at both corners; the top reaches
-  47.1% at TT and 50.0% at SS, at the goal's edge, with every candidate
-  that its floors allow swapped (`runs/leakage1.rst` gives what limits it).
+- `attn_head` is signed off: SIGNOFF PASS, 30 checks with `--release`,
+  with the spare cells, the leakage stage's flavours and the new hand-off
+  views (`rebuilt`).
+- `attn_engine` is signed off: SIGNOFF PASS, 31 checks with `--release`.
+  Its port-register skew is 36.1 ps: the tree stage gives every clock sink
+  beyond 80 um of its leaf a buffer of its own (design review R-4), and the
+  ECO stage feeds `head_rst_n[0]_reg`'s buffer again from a net beside it,
+  because the tree stage had taken it from a driver 133 um away (72 ps late
+  in run `release11`).
+- The I/O ECO revision (`attn_engine_eco`) is signed off on the 1.1 base:
+  SIGNOFF PASS, 32 checks with `--release`, with `frozen` against the base's
+  `final.odb`. It moves the `m_axis_` pins to the east edge with 1 cell
+  resized and 4 moved (275 nets routed again); setup +20.0 ps at SS and
+  hold +4.4 ps at FF at the ECO's budgets. The ECO trial on the 1.1 base,
+  run before the base was signed, met every port group's budget.
+- Spares: 1% of each level's instances in clusters of ten LVT cells. The
+  top's reach check fails by 1.6 um on a repeater that global routing added
+  after the spares were placed; every other spare check passes at both
+  levels.
+- Leakage: the partition meets the goal at both corners (41.6% and 45.4%
+  of 1.0's); the top reaches 47.1% at TT and 50.0% at SS, equal to half of
+  1.0's to the report's four places, with every candidate that its floors
+  allow swapped (`runs/leakage1.rst` gives what limits it). One attempt was
+  made, not three.
 - Hand-off: plain SDC per revision and mode, Liberty views with supply
-  pins, port limits, leakage and shift-mode views, and `make
-  handoff-check`, which times the views alone in `sta` against sign-off.
-  `make handoff-check` has not run yet on the 1.1 views.
-- CI: `.ci/run` with an empty HOME in a clean clone of commit 1448474 printed `ci: 5 passed, 0 failed` in 1,360 s, on a machine loaded with the sign-off runs (about 630 s before).
+  pins, port limits, leakage and shift-mode views. `make handoff-check`
+  times the views alone in `sta` and gives sign-off's WNS and output-port
+  slacks within 0.01 ps at the partition and the top. The ECO revision's views agree with its sign-off likewise (within 0.01 ps).
+- Own checks on the final databases: scan shift, reset simulation, flat
+  timing (func setup +20.0 ps at SS, hold +5.3 ps at FF) and the clock
+  report pass; the floorplan check passes at the partition and fails the
+  top's spare reach (above).
+- CI: `.ci/run` with an empty HOME in a clean clone of commit 1448474
+  printed `ci: 5 passed, 0 failed` in 1,360 s, on a machine loaded with
+  the sign-off runs (about 630 s before). Later commits change the ECO
+  stage and records only.
 
 Open and weak points, with their records:
 
-- The top's port-register skew (above), and the dummy clock loads that the
-  leakage stage swapped against the plan's clock rule (`runs/leakage1.rst`).
+- The top's spare reach (above), and the top's leakage at the goal's edge.
+- The leakage stage swapped the tree builder's dummy clock loads
+  (`clkload*`, 279 in the partition and 174 in the top), against the
+  plan's rule that every clock-network cell keeps its flavour
+  (`runs/leakage1.rst`).
+- R-4 is repaired after routing, not at its cause: the tree stage still
+  chooses `head_rst_n[0]_reg`'s tap from a far driver.
+- The release 1.1 databases were built in one run with restarts: commits
+  that landed during it were taken in, the stages that they touched ran
+  again and gave the same databases by md5, and later outputs were
+  re-dated; the top's ECO stage was run in a folder of its own and its
+  database taken in (`runs/release11.rst`). No second clean run was made.
 - A rebuild of release 1.0's commit in this session stopped in the top's
-  ECO stage (13 router violations after a DRT-1231 retry), and its routed
-  top had 56 hold endpoints under the ECO margin, so it did not take the
-  path that run `release1` had taken. The cause was not found, and release
-  1.0's reproduction on this machine is open (`runs/release11.rst`).
+  ECO stage (router violations after a DRT-1231 retry) and did not take
+  run `release1`'s path; the cause was not found, so release 1.0's
+  reproduction on this machine is open.
 - SRAM timing on typical-only views; the IR figure's SoC assumptions; GDS
   and SPEF not committed (`make handoff` rebuilds them).
 - Mutants: the survivors of release 1.0's draw are listed with reasons in
@@ -99,19 +120,24 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.0 is commit 9e6a618 (README and records up to commit c81d737,
-tag `v1.0`). `git checkout v1.0` and `make signoff` are its build; its
-figures and `--release` runs are in `runs/release1.rst`. It stays the
-released version until 1.1 passes at every level.
-
-Release 1.1 runs of `signoff run --release`, in this checkout with the
-locked limits beside it, on the databases of run `release11`:
+Release 1.1 is commit 3206d9c (flow of commit 32dc0f4 and the hand-off views
+of its runs) with the records that follow it up to this README's commit,
+tag `v1.1`, which change no flow, constraint or configuration file. Its databases are those of runs `release11` and
+`release11b`. `signoff run --release`, in this checkout with the locked
+limits beside it:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
 |---|---|---|---|---|---|
 | `attn_head` | SIGNOFF PASS, 30 checks | +19.7 ps | +19.5 ps | 30.6 mW | 15 of 15 figures within 2% |
-| `attn_engine` | FAIL: `clocks`, and `levels` and `record` (see Status) | +20.0 ps | +5.3 ps | not read yet with the partitions (see Status) | power off by the partitions |
-| `attn_engine_eco` | FAIL: `clocks`, and `levels` and `record` (see Status) | +20.0 ps | +4.4 ps | not read yet with the partitions | power off by the partitions |
+| `attn_engine` | SIGNOFF PASS, 31 checks | +20.0 ps | +5.3 ps | 141.3 mW | 16 of 16 figures within 2% |
+| `attn_engine_eco` | SIGNOFF PASS, 32 checks | +20.0 ps | +4.4 ps | 141.3 mW | 16 of 16 figures within 2% |
+
+`runs/signoff.csv` holds each level's figures from a `--record` run of the
+same databases.
+
+Release 1.0 is commit 9e6a618 (README and records up to commit c81d737,
+tag `v1.0`); `git checkout v1.0` and `make signoff` are its build, and its
+figures and `--release` runs are in `runs/release1.rst`.
 
 ## Building
 
@@ -131,6 +157,8 @@ SIGNOFF PASS counts as signed off.
 | `make project-checks` | The project's own checks on the final databases: floorplan, scan shift, reset simulation, flat timing, clock report |
 | `make handoff-views` | Copies the small hand-off views of every level into `handoff/` (by hand, after a change that moves them) |
 | `make handoff` | The integration views of each level in `build/handoff/` |
+| `make handoff-check` | Times each level's hand-off views alone in `sta` against its last sign-off report, after its checks' bad inputs |
+| `make leakage-report` | Standard-cell leakage at TT and SS and the threshold flavour mix of each level's final database |
 | `make eco-trial`, `make eco-final`, `make eco-check` | The I/O ECO revision from the base's signed database, through global route or to GDS, and its own checks |
 
 Build results go to `build/`, which can be a link to a cache folder. The
