@@ -90,10 +90,8 @@ at the top and listed below (spare reach and the leakage margin).
   timing (func setup +20.0 ps at SS, hold +5.3 ps at FF) and the clock
   report pass; the floorplan check passes at the partition and fails the
   top's spare reach (above).
-- CI: `.ci/run` with an empty HOME in a clean clone of commit 1448474
-  printed `ci: 5 passed, 0 failed` in 1,360 s, on a machine loaded with
-  the sign-off runs (about 630 s before). Later commits change the ECO
-  stage and records only.
+- CI: `.ci/run` with an empty HOME in a clean clone of commit 2d24a99
+  printed `ci: 5 passed, 0 failed` in 809 s (about 630 s in release 1.0).
 
 Open and weak points, with their records:
 
