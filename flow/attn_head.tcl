@@ -110,3 +110,4 @@ set leakage_hold_floor 5                ;# ps, hold at FF in either mode
 set leakage_electrical_margin 0.10      ;# of each pin's slew and capacitance limit
 set leakage_fanout_limit 32             ;# loads, a larger net's driver keeps its flavour
 set leakage_batch 1500                  ;# swaps between timing checks
+set leakage_retry_batch 150             ;# the same for the cells that a halving sent back

@@ -241,7 +241,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+    # A cell that drives a clock net, or a combinational cell that a clock
+    # net drives, belongs to the clock network. The second takes in the
+    # tree builder's dummy loads (clkload*), whose outputs are open, and
+    # which set the leaves' delays as signed.
+    if {[$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal]
+        || ([$iterm isInputSignal] && ![$master isSequential]))} {
       lappend clock_cells $inst
     }
     if {[llength [$net getBTerms]] > 0} {
@@ -521,15 +526,29 @@ proc goal_met {} {
   return [expr {[dict get $current tt] <= [dict get $goal tt] && [dict get $current ss] <= [dict get $goal ss]}]
 }
 
+# The batches run over the candidates twice. The first pass takes them in
+# batches of leakage_batch. A batch whose misses its own paths don't explain
+# is halved until none is left, and the halves go back without evidence
+# against any one cell, so the second pass tries those cells again, by the
+# same score, in batches of leakage_retry_batch, where a halving costs
+# fewer innocent swaps.
+set passes [list $candidates $leakage_batch]
+set pass_number 0
+while {[llength $passes] > 0} {
+set passes [lassign $passes candidates batch_size]
+incr pass_number
+set index 0
+puts "leakage: candidate pass $pass_number, [llength $candidates] candidates in batches of $batch_size"
 while {![goal_met] && $index < [llength $candidates]} {
   incr batch_number
   set batch_start [clock seconds]
   set batch {}
   set projected $current
-  while {$index < [llength $candidates] && [dict size $batch] < $leakage_batch
+  while {$index < [llength $candidates] && [dict size $batch] < $batch_size
          && ([dict get $projected tt] > [dict get $goal tt] || [dict get $projected ss] > [dict get $goal ss])} {
     lassign [lindex $candidates $index] name master target saved_tt saved_ss loss score present
     incr index
+    dict unset refused $name
     dict set batch $name [list $master $target $present $score]
     dict set projected tt [expr {[dict get $projected tt] - $saved_tt}]
     dict set projected ss [expr {[dict get $projected ss] - $saved_ss}]
@@ -628,6 +647,14 @@ while {![goal_met] && $index < [llength $candidates]} {
   puts [format "leakage: batch %d, %d swaps kept, %d refused so far, %.4f mW at TT, %.4f mW at SS, %d s" \
     $batch_number [dict size $batch] [dict size $refused] [expr {1e3 * [dict get $current tt]}] \
     [expr {1e3 * [dict get $current ss]}] [expr {[clock seconds] - $batch_start}]]
+}
+if {$pass_number == 1 && ![goal_met]} {
+  set retry [lmap entry $candidates {
+    set name [lindex $entry 0]
+    expr {[dict exists $refused $name] && [lindex [dict get $refused $name] 0] eq "unexplained" ? $entry : [continue]}
+  }]
+  lappend passes $retry $leakage_retry_batch
+}
 }
 # Every swap kept has passed the floors, so a level whose kept cells leave
 # too little to swap is written with what was reached, and the log says so.
