@@ -71,7 +71,7 @@ $(HEAD)/pdn.odb: $(HEAD)/floorplan.odb flow/pdn.tcl
 $(HEAD)/global_place.odb: $(HEAD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_DIR)/attn_head_func.sdc
 	$(call stage,attn_head,global_place,place,STEP=global)
 
-$(HEAD)/placed.odb: $(HEAD)/global_place.odb flow/place.tcl
+$(HEAD)/placed.odb: $(HEAD)/global_place.odb flow/place.tcl flow/spares.tcl
 	$(call stage,attn_head,place,place,STEP=detail)
 
 # Each corner's Liberty is written in a session of its own, because with
@@ -111,7 +111,7 @@ $(ENGINE)/pdn.odb: $(ENGINE)/floorplan.odb flow/pdn.tcl
 $(ENGINE)/global_place.odb: $(ENGINE)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_DIR)/attn_engine_func.sdc
 	$(call stage,attn_engine,global_place,place,STEP=global)
 
-$(ENGINE)/placed.odb: $(ENGINE)/global_place.odb flow/place.tcl
+$(ENGINE)/placed.odb: $(ENGINE)/global_place.odb flow/place.tcl flow/spares.tcl
 	$(call stage,attn_engine,place,place,STEP=detail)
 
 # The feed points of the top's IR analysis lie on the M9 straps of the power
@@ -129,7 +129,7 @@ $(ENGINE)/cts.odb $(ENGINE)/global_route.odb $(ENGINE)/routed.odb $(ENGINE)/eco.
 build/%/cts.odb: build/%/placed.odb flow/cts.tcl
 	$(call stage,$*,cts,cts)
 
-build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl
+build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl flow/spares.tcl
 	$(call stage,$*,global_route,global_route)
 
 build/%/routed.odb: build/%/global_route.odb flow/detail_route.tcl

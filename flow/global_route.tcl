@@ -85,6 +85,13 @@ unset_dont_use $fast_hold_cells
 set incremental_report [file join $report_dir congestion_incremental.rpt]
 grt::set_congestion_report_file $incremental_report
 global_route -start_incremental
+
+# SPARE CELLS
+# Cells that the tree and the repairs above added beyond the spares' reach
+# get a cluster near them, before legalization and the incremental route.
+set spare_mode top_up
+source [file join [file dirname [info script]] spares.tcl]
+
 if {[info exists legalize_displacement]} {
   detailed_placement -max_displacement $legalize_displacement
 } else {

@@ -25,6 +25,20 @@ set spare_ties {high TIEHIx1_ASAP7_75t_L low TIELOx1_ASAP7_75t_L}
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 
+# MODE
+# The placement stage sources this script with spare_mode "place": it lays
+# the grid and fills the reach. The global-route stage sources it again with
+# spare_mode "top_up", after its repair: the clusters stand, and only a cell
+# that the tree or the repairs added beyond the reach gets a cluster near it.
+# A repeater added by global routing's repair was found 26.6 um from every
+# cluster when the clusters came from placement alone.
+if {![info exists spare_mode]} {
+  set spare_mode place
+}
+if {$spare_mode ni {place top_up}} {
+  error "spares: spare_mode is $spare_mode, not place or top_up"
+}
+
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -138,7 +152,7 @@ set spare_density [dict create]
 set spare_logic {}
 foreach inst [$spare_block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -225,7 +239,30 @@ set spare_cluster_width [spare_width $spare_cluster]
 set core [$spare_block getCoreArea]
 set spare_centers {}
 set spare_index 0
-for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $spare_pitch}]} {
+set spare_added {}
+if {$spare_mode eq "top_up"} {
+  # The clusters that stand, each at the mean of its cells' centers, as the
+  # floorplan check measures them.
+  set spare_sums {}
+  foreach inst [$spare_block getInsts] {
+    if {![regexp {^spare_([a-z]*)([0-9]+)_} [$inst getName] -> side number]} continue
+    set box [$inst getBBox]
+    dict lappend spare_sums $side$number [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {$side eq ""} {
+      set spare_index [expr {max($spare_index, $number + 1)}]
+    }
+  }
+  dict for {cluster points} $spare_sums {
+    set count [llength $points]
+    lappend spare_centers [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
+  }
+  if {[llength $spare_centers] == 0} {
+    error "spares: no cluster stands to top up"
+  }
+  puts "spares: [llength $spare_centers] clusters stand, the next is spare_$spare_index"
+}
+for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$spare_mode eq "place" && $y < [$core yMax]} {set y [expr {$y + $spare_pitch}]} {
   for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $spare_pitch}]} {
     if {![spare_on_rows [expr {round($x)}] [expr {round($y)}]]} continue
     set spot [spare_spot [expr {round($x)}] [expr {round($y)}] $spare_cluster_width [expr {round($spare_pitch / 2)}]]
@@ -236,8 +273,10 @@ for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {set y 
     incr spare_index
   }
 }
-puts [format "spares: %d logic cells, %d clusters planned, pitch %.1f um, %d placed on the grid" \
-  $spare_logic_count $spare_clusters [expr {$spare_pitch / $spare_dbu}] $spare_index]
+if {$spare_mode eq "place"} {
+  puts [format "spares: %d logic cells, %d clusters planned, pitch %.1f um, %d placed on the grid" \
+    $spare_logic_count $spare_clusters [expr {$spare_pitch / $spare_dbu}] $spare_index]
+}
 
 # REACH
 # A cell farther than the reach from every cluster gets a cluster of its
@@ -271,12 +310,15 @@ for {set round 0} {$round < 50} {incr round} {
     error "spares: no free spot within reach of the cell at [lmap value $far_cell {expr {$value / double($spare_dbu)}}]"
   }
   lassign $spot cx cy orientation
-  spare_create spare_$spare_index $spare_cluster $cx $cy $orientation PLACED
+  lappend spare_added {*}[spare_create spare_$spare_index $spare_cluster $cx $cy $orientation PLACED]
   lappend spare_centers [list [expr {$cx + $spare_cluster_width / 2}] $cy]
   incr spare_index
 }
-puts [format "spares: %d clusters of %d cells after reach, farthest logic cell %.1f um from a cluster" \
-  $spare_index $spare_members [expr {$farthest / $spare_dbu}]]
+if {$farthest > $spare_goal} {
+  error [format "spares: a logic cell stays %.1f um from every cluster after 50 rounds" [expr {$farthest / $spare_dbu}]]
+}
+puts [format "spares: %d clusters of %d cells after reach, %d cells added in mode %s, farthest logic cell %.1f um from a cluster" \
+  $spare_index $spare_members [llength $spare_added] $spare_mode [expr {$farthest / $spare_dbu}]]
 
 # CHANNEL
 # After channel_fence, a small cluster of buffers and inverters goes to the
@@ -409,6 +451,11 @@ proc spare_hold {instances} {
   }
 }
 
-set spare_instances [lmap inst [$spare_block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
-spare_hold $spare_instances
-puts "spares: [llength $spare_instances] cells with their ties, dont_touch but for the flops"
+if {$spare_mode eq "place"} {
+  set spare_instances [lmap inst [$spare_block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+  spare_hold $spare_instances
+  puts "spares: [llength $spare_instances] cells with their ties, dont_touch but for the flops"
+} elseif {[llength $spare_added] > 0} {
+  spare_hold $spare_added
+  puts "spares: [llength $spare_added] cells with their ties added, dont_touch but for the flops"
+}
