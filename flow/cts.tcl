@@ -238,6 +238,52 @@ proc leaf_distance {iterm} {
   return [expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / $dbu}]
 }
 
+# A register's own tap is fed from the net of its branch that passes
+# nearest to it, judged by the arrival at that net's pin nearest to the tap
+# (its driver or a load) plus the tap's own stage, and by that pin's
+# distance at 0.2 ps/um. Only nets with a pin within clock_sink_reach are
+# taken while there are any, so the wire that the tap adds is short and the
+# estimate holds once routed. Judged by the net's driver alone, a tap was
+# fed over 133 um of leaf wire, 37 ps late by the placement estimate and
+# 72 ps late once routed. A macro's tap net may feed a register's tap,
+# since the macros' taps are final by then and one more load moves a macro
+# by little; at the spine's west edge it was the only net near
+# head_rst_n[0]_reg with an arrival near the mean. Another register's tap
+# net never feeds one.
+proc best_port_tap {nets x y target stage input} {
+  global dbu clock_sink_reach
+  set best ""
+  set best_score 1e30
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^clkbuf_port_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set nearest 1e30
+    set reference ""
+    foreach pin [$net getITerms] {
+      if {$pin eq $input} {
+        continue
+      }
+      set box [[$pin getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set reference $pin
+      }
+    }
+    if {$reference eq ""} {
+      continue
+    }
+    set score [expr {abs([pin_arrival $reference] + $stage - $target) + 0.2 * $nearest + ($nearest > $clock_sink_reach ? 1e6 : 0)}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  return $best
+}
+
 proc port_registers {} {
   set skip {}
   foreach clock [all_clocks] {
@@ -341,23 +387,24 @@ if {[info exists port_register_tolerance]} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_port_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [best_tap $nets $x $y $target]
+    [$buffer findITerm A] connect [best_port_tap $nets $x $y $target 0.0 NULL]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     lappend port_taps $iterm $buffer $nets $target $arrival $leaf $far $reference
     incr index
   }
-  estimate_parasitics -placement
-  foreach {iterm buffer nets target arrival leaf far reference} $port_taps {
-    set input [$buffer findITerm A]
-    set tap_driver [[$input getNet] getFirstOutput]
-    if {$tap_driver eq "NULL"} {
-      set tap_driver $input
+  # The tap's own stage depends on the wire into it, so the choice is made
+  # again twice, each time with the stage measured on the last choice.
+  for {set refine 0} {$refine < 2} {incr refine} {
+    estimate_parasitics -placement
+    foreach {iterm buffer nets target arrival leaf far reference} $port_taps {
+      set input [$buffer findITerm A]
+      set stage [expr {[pin_arrival $reference] - [pin_arrival $input]}]
+      lassign [$buffer getLocation] x y
+      set net [best_port_tap $nets $x $y $target $stage $input]
+      $input disconnect
+      $input connect $net
     }
-    set stage [expr {[pin_arrival $reference] - [pin_arrival $tap_driver]}]
-    lassign [$buffer getLocation] x y
-    $input disconnect
-    $input connect [best_tap $nets $x $y [expr {$target - $stage}]]
   }
   estimate_parasitics -placement
 
