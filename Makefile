@@ -5,6 +5,8 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 STA ?= sta
 SIGNOFF ?= signoff
+# Extra options of the sign-off runs in the signoff recipe, such as --release.
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 SDC_DIR ?= constraints
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -241,9 +243,9 @@ script_clocks = scripts/clock_report.tcl
 signoff: final
 	$(MAKE) eco-final
 	$(MAKE) handoff
-	$(SIGNOFF) run signoff/attn_head.toml --out build/signoff/attn_head
-	$(SIGNOFF) run signoff/attn_engine.toml --out build/signoff/attn_engine
-	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(SIGNOFF) run signoff/attn_head.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_head
+	$(SIGNOFF) run signoff/attn_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine
+	$(SIGNOFF) run signoff/attn_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_eco
 	$(MAKE) handoff-check
 	$(MAKE) eco-check
 	$(MAKE) project-checks
@@ -532,7 +534,7 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn
 # The revision is signed after the base, whose sign-off gives the cell count
 # that the edit budget is taken against.
 eco-signoff: eco-final
-	$(SIGNOFF) run signoff/attn_engine_eco.toml --out build/signoff/attn_engine_eco
+	$(SIGNOFF) run signoff/attn_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_eco
 	$(MAKE) handoff-check
 	$(MAKE) eco-check
 
