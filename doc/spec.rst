@@ -477,7 +477,10 @@ need it to LVT, in place, so no net is routed again. Cells are taken in the
 order of leakage saved per picosecond of slack lost, timed with the
 extracted parasitics and the sign-off derates, and the stage stops once the
 standard cells' leakage at TT and at SS is at most 45% of its input's, which
-leaves a margin against half of release 1.0's.
+leaves a margin against half of release 1.0's. Swaps go in batches of
+1,500; a batch with a miss that its own paths do not explain is sent back
+half at a time, and once the candidates are used up the cells so sent back
+are tried again in batches of 150.
 
 A swap is refused when it would leave:
 
@@ -487,7 +490,9 @@ A swap is refused when it would leave:
 - any pin within 10% of its slew or capacitance limit.
 
 The +20 ps floor keeps 5 ps over the +15 ps goal for correlation with
-sign-off. Clock-network cells, the stream port flops, port buffers, the
+sign-off. Clock-network cells (every cell that drives a clock net, and every
+combinational cell on one, which takes in the tree builder's dummy loads),
+the stream port flops, port buffers, the
 ``m_axis_tready`` enable tree, the channel repeaters, the drivers of
 ``scan_en``, the resets and other high-fanout nets, and the spare cells keep
 their flavour, so that the trees, the skew and the ECO's port margins do not
@@ -522,7 +527,10 @@ instances, in clusters of ten LVT cells placed after scan stitching.
 Every input is tied to the cluster's tie cells and every output is open.
 The spare flop's clock is tied low and it is on no chain. The clusters are
 spread over the placeable rows so that every logic cell has one within
-25 um, and none stands in a macro halo or the keep-out. At the top a small
+25 um, and none stands in a macro halo or the keep-out. The clusters are
+laid out after global placement; after its timing repair the global-route
+stage adds a cluster near any cell that the tree or the repairs placed
+beyond the reach, before legalization and routing. At the top a small
 cluster of buffers and inverters stands in the center channel's rows at each
 mouth, with one more up each side, for the port runs. The spares are LVT,
 because a metal-only fix cannot change an implant and an RVT NAND2 costs

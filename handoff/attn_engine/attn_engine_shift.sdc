@@ -34,32 +34,32 @@ set_load 10 [all_outputs]
 
 # STREAMS
 # Budgets against core_clk count from its mean arrival at the registers,
-# 353.36 ps late at SS for maximum delays and 191.18 ps early at FF for
+# 352.35 ps late at SS for maximum delays and 190.98 ps early at FF for
 # minimum delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 353.36 and 307.56 ps at SS, 218.48 and 191.18 ps at FF.
+# and early, 352.35 and 308.50 ps at SS, 218.32 and 190.98 ps at FF.
 set stream_budget [expr {0.40 * $core_period}]
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}]
-set_input_delay -clock core_clk -max 4353.36 $stream_inputs ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.18 $stream_inputs ;# budget 0.00
-set_output_delay -clock core_clk -max 3646.64 $stream_outputs ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.18 $stream_outputs ;# budget 0.00
+set_input_delay -clock core_clk -max 4352.35 $stream_inputs ;# budget 4000.00
+set_input_delay -clock core_clk -min 190.98 $stream_inputs ;# budget 0.00
+set_output_delay -clock core_clk -max 3647.65 $stream_outputs ;# budget 4000.00
+set_output_delay -clock core_clk -min -190.98 $stream_outputs ;# budget 0.00
 
 # AHB-LITE
 # HRESETn is released synchronously to fabric_clk, so it takes the bus budget.
 # Budgets against fabric_clk count from its mean arrival at the registers,
-# 121.39 ps late at SS for maximum delays and 60.48 ps early at FF for minimum
+# 122.36 ps late at SS for maximum delays and 60.91 ps early at FF for minimum
 # delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 121.39 and 104.91 ps at SS, 69.55 and 60.48 ps at FF.
+# and early, 122.36 and 105.93 ps at SS, 70.15 and 60.91 ps at FF.
 set ahb_budget [expr {0.45 * $fabric_period}]
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set_input_delay -clock fabric_clk -max 4621.39 $ahb_inputs ;# budget 4500.00
-set_input_delay -clock fabric_clk -min 60.48 $ahb_inputs ;# budget 0.00
-set_output_delay -clock fabric_clk -max 4378.61 $ahb_outputs ;# budget 4500.00
-set_output_delay -clock fabric_clk -min -60.48 $ahb_outputs ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4622.36 $ahb_inputs ;# budget 4500.00
+set_input_delay -clock fabric_clk -min 60.91 $ahb_inputs ;# budget 0.00
+set_output_delay -clock fabric_clk -max 4377.64 $ahb_outputs ;# budget 4500.00
+set_output_delay -clock fabric_clk -min -60.91 $ahb_outputs ;# budget 0.00
 
 # CORE RESET
 # Crossings keep the functional core period as their bound in this mode.
@@ -111,18 +111,18 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set core_scan_budget [expr {0.40 * $core_period}]
 set fabric_scan_budget [expr {0.40 * $fabric_period}]
-set_input_delay -clock core_clk -max 4353.36 $core_scan_in ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.18 $core_scan_in ;# budget 0.00
-set_output_delay -clock core_clk -max 3646.64 $core_scan_out ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.18 $core_scan_out ;# budget 0.00
-set_input_delay -clock fabric_clk -max 4121.39 [get_ports {scan_in[20]}] ;# budget 4000.00
-set_input_delay -clock fabric_clk -min 60.48 [get_ports {scan_in[20]}] ;# budget 0.00
-set_output_delay -clock fabric_clk -max 3878.61 [get_ports {scan_out[20]}] ;# budget 4000.00
-set_output_delay -clock fabric_clk -min -60.48 [get_ports {scan_out[20]}] ;# budget 0.00
+set_input_delay -clock core_clk -max 4352.35 $core_scan_in ;# budget 4000.00
+set_input_delay -clock core_clk -min 190.98 $core_scan_in ;# budget 0.00
+set_output_delay -clock core_clk -max 3647.65 $core_scan_out ;# budget 4000.00
+set_output_delay -clock core_clk -min -190.98 $core_scan_out ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4122.36 [get_ports {scan_in[20]}] ;# budget 4000.00
+set_input_delay -clock fabric_clk -min 60.91 [get_ports {scan_in[20]}] ;# budget 0.00
+set_output_delay -clock fabric_clk -max 3877.64 [get_ports {scan_out[20]}] ;# budget 4000.00
+set_output_delay -clock fabric_clk -min -60.91 [get_ports {scan_out[20]}] ;# budget 0.00
 
 # The scan enable reaches the scan flops and clock gates of both clocks, and
 # takes the scan ports' budget against each.
-set_input_delay -clock core_clk -max 4353.36 [get_ports scan_en] ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.18 [get_ports scan_en] ;# budget 0.00
-set_input_delay -clock fabric_clk -max 4121.39 -add_delay [get_ports scan_en] ;# budget 4000.00
-set_input_delay -clock fabric_clk -min 60.48 -add_delay [get_ports scan_en] ;# budget 0.00
+set_input_delay -clock core_clk -max 4352.35 [get_ports scan_en] ;# budget 4000.00
+set_input_delay -clock core_clk -min 190.98 [get_ports scan_en] ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4122.36 -add_delay [get_ports scan_en] ;# budget 4000.00
+set_input_delay -clock fabric_clk -min 60.91 -add_delay [get_ports scan_en] ;# budget 0.00

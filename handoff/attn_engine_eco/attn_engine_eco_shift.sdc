@@ -35,32 +35,32 @@ set_load 10 [all_outputs]
 
 # STREAMS
 # Budgets against core_clk count from its mean arrival at the registers,
-# 353.92 ps late at SS for maximum delays and 191.45 ps early at FF for
+# 354.24 ps late at SS for maximum delays and 191.19 ps early at FF for
 # minimum delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 353.92 and 307.89 ps at SS, 218.71 and 191.45 ps at FF.
+# and early, 354.24 and 307.33 ps at SS, 218.54 and 191.19 ps at FF.
 set stream_budget [expr {0.40 * $core_period}]
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}]
-set_input_delay -clock core_clk -max 4353.92 $stream_inputs ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.45 $stream_inputs ;# budget 0.00
-set_output_delay -clock core_clk -max 3646.08 $stream_outputs ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.45 $stream_outputs ;# budget 0.00
+set_input_delay -clock core_clk -max 4354.24 $stream_inputs ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.19 $stream_inputs ;# budget 0.00
+set_output_delay -clock core_clk -max 3645.76 $stream_outputs ;# budget 4000.00
+set_output_delay -clock core_clk -min -191.19 $stream_outputs ;# budget 0.00
 
 # AHB-LITE
 # HRESETn is released synchronously to fabric_clk, so it takes the bus budget.
 # Budgets against fabric_clk count from its mean arrival at the registers,
-# 121.39 ps late at SS for maximum delays and 60.48 ps early at FF for minimum
+# 122.36 ps late at SS for maximum delays and 60.91 ps early at FF for minimum
 # delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 121.39 and 104.91 ps at SS, 69.55 and 60.48 ps at FF.
+# and early, 122.36 and 105.93 ps at SS, 70.15 and 60.91 ps at FF.
 set ahb_budget [expr {0.45 * $fabric_period}]
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set_input_delay -clock fabric_clk -max 4621.39 $ahb_inputs ;# budget 4500.00
-set_input_delay -clock fabric_clk -min 60.48 $ahb_inputs ;# budget 0.00
-set_output_delay -clock fabric_clk -max 4378.61 $ahb_outputs ;# budget 4500.00
-set_output_delay -clock fabric_clk -min -60.48 $ahb_outputs ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4622.36 $ahb_inputs ;# budget 4500.00
+set_input_delay -clock fabric_clk -min 60.91 $ahb_inputs ;# budget 0.00
+set_output_delay -clock fabric_clk -max 4377.64 $ahb_outputs ;# budget 4500.00
+set_output_delay -clock fabric_clk -min -60.91 $ahb_outputs ;# budget 0.00
 
 # CORE RESET
 # Crossings keep the functional core period as their bound in this mode.
@@ -112,18 +112,18 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set core_scan_budget [expr {0.40 * $core_period}]
 set fabric_scan_budget [expr {0.40 * $fabric_period}]
-set_input_delay -clock core_clk -max 4353.92 $core_scan_in ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.45 $core_scan_in ;# budget 0.00
-set_output_delay -clock core_clk -max 3646.08 $core_scan_out ;# budget 4000.00
-set_output_delay -clock core_clk -min -191.45 $core_scan_out ;# budget 0.00
-set_input_delay -clock fabric_clk -max 4121.39 [get_ports {scan_in[20]}] ;# budget 4000.00
-set_input_delay -clock fabric_clk -min 60.48 [get_ports {scan_in[20]}] ;# budget 0.00
-set_output_delay -clock fabric_clk -max 3878.61 [get_ports {scan_out[20]}] ;# budget 4000.00
-set_output_delay -clock fabric_clk -min -60.48 [get_ports {scan_out[20]}] ;# budget 0.00
+set_input_delay -clock core_clk -max 4354.24 $core_scan_in ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.19 $core_scan_in ;# budget 0.00
+set_output_delay -clock core_clk -max 3645.76 $core_scan_out ;# budget 4000.00
+set_output_delay -clock core_clk -min -191.19 $core_scan_out ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4122.36 [get_ports {scan_in[20]}] ;# budget 4000.00
+set_input_delay -clock fabric_clk -min 60.91 [get_ports {scan_in[20]}] ;# budget 0.00
+set_output_delay -clock fabric_clk -max 3877.64 [get_ports {scan_out[20]}] ;# budget 4000.00
+set_output_delay -clock fabric_clk -min -60.91 [get_ports {scan_out[20]}] ;# budget 0.00
 
 # The scan enable reaches the scan flops and clock gates of both clocks, and
 # takes the scan ports' budget against each.
-set_input_delay -clock core_clk -max 4353.92 [get_ports scan_en] ;# budget 4000.00
-set_input_delay -clock core_clk -min 191.45 [get_ports scan_en] ;# budget 0.00
-set_input_delay -clock fabric_clk -max 4121.39 -add_delay [get_ports scan_en] ;# budget 4000.00
-set_input_delay -clock fabric_clk -min 60.48 -add_delay [get_ports scan_en] ;# budget 0.00
+set_input_delay -clock core_clk -max 4354.24 [get_ports scan_en] ;# budget 4000.00
+set_input_delay -clock core_clk -min 191.19 [get_ports scan_en] ;# budget 0.00
+set_input_delay -clock fabric_clk -max 4122.36 -add_delay [get_ports scan_en] ;# budget 4000.00
+set_input_delay -clock fabric_clk -min 60.91 -add_delay [get_ports scan_en] ;# budget 0.00

@@ -30,17 +30,17 @@ set_load 10 [all_outputs]
 # registers its side too, so each side of the boundary starts with half a
 # period.
 # Budgets against core_clk count from its mean arrival at the registers,
-# 279.88 ps late at SS for maximum delays and 142.06 ps early at FF for
+# 279.24 ps late at SS for maximum delays and 142.48 ps early at FF for
 # minimum delays. It is added to input delays and taken from output delays.
 # To time setup at FF or hold at SS, use that corner's arrival instead: late
-# and early, 279.88 and 240.17 ps at SS, 164.68 and 142.06 ps at FF.
+# and early, 279.24 and 240.92 ps at SS, 164.34 and 142.48 ps at FF.
 set half [expr {0.5 * $core_period}]
 set inputs [get_ports {rst_n ld_* seq_* drn_req}]
 set outputs [get_ports {drn_valid drn_data*}]
-set_input_delay -clock core_clk -max 5279.88 $inputs ;# budget 5000.00
-set_input_delay -clock core_clk -min 142.06 $inputs ;# budget 0.00
-set_output_delay -clock core_clk -max 4720.12 $outputs ;# budget 5000.00
-set_output_delay -clock core_clk -min -142.06 $outputs ;# budget 0.00
+set_input_delay -clock core_clk -max 5279.24 $inputs ;# budget 5000.00
+set_input_delay -clock core_clk -min 142.48 $inputs ;# budget 0.00
+set_output_delay -clock core_clk -max 4720.76 $outputs ;# budget 5000.00
+set_output_delay -clock core_clk -min -142.48 $outputs ;# budget 0.00
 
 # A scan pin's path passes through the top to a top port with no top flop
 # between, so its two budgets are in series. Each chain starts and ends on a
@@ -50,7 +50,7 @@ set_output_delay -clock core_clk -min -142.06 $outputs ;# budget 0.00
 set scan_outside [expr {0.75 * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock core_clk -max 7779.88 $scan_inputs ;# budget 7500.00
-set_input_delay -clock core_clk -min 142.06 $scan_inputs ;# budget 0.00
-set_output_delay -clock core_clk -max 7220.12 $scan_outputs ;# budget 7500.00
-set_output_delay -clock core_clk -min -142.06 $scan_outputs ;# budget 0.00
+set_input_delay -clock core_clk -max 7779.24 $scan_inputs ;# budget 7500.00
+set_input_delay -clock core_clk -min 142.48 $scan_inputs ;# budget 0.00
+set_output_delay -clock core_clk -max 7220.76 $scan_outputs ;# budget 7500.00
+set_output_delay -clock core_clk -min -142.48 $scan_outputs ;# budget 0.00
