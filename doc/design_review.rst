@@ -357,8 +357,9 @@ Release 1.0 reading and release 1.1
 R-1 to R-5 come from a reading of release 1.0 as landed, and RR-1 to RR-7
 from a reading of the requirements and of the plan for release 1.1 (spare
 cells, leakage recovery and hand-off corrections), checked against the
-kit's Liberty. Runs named here are recorded in ``runs/``; ``release11`` is
-the release 1.1 build.
+kit's Liberty. Runs named here are recorded in ``runs/``; ``release11c`` is
+the release 1.1 build, from a clean checkout, and ``release11`` and
+``release11b`` the candidate build before it.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +379,7 @@ the release 1.1 build.
        with the measured arrivals and the derates written in as numbers.
      - ``make handoff-check`` (``sta`` on the hand-off views alone, within
        1 ps of sign-off's WNS and output-port slacks) and ``rebuilt``, run
-       ``release11b``; its bad input ``tests/cases/handoff_clock_source.sed``.
+       ``release11c``; its bad input ``tests/cases/handoff_clock_source.sed``.
    * - R-2
      - S
      - The Liberty views had no supply pins, port limits, leakage or
@@ -403,21 +404,24 @@ the release 1.1 build.
      - Port-register skew at the top was 52.0 ps against 53.6 ps, because
        the ECO stage buffered ``head_rst_n[0]_reg``, 99 um from its leaf.
      - The tree stage gives every clock sink beyond 80 um of its leaf a
-       buffer of its own, aimed at the port mean for a port register. That
-       alone left ``head_rst_n[0]_reg`` 71.7 ps late, fed from a driver
-       133 um away, so the ECO stage now feeds such a register's buffer
-       again from a net of its gating branch beside it. The tree stage's
-       choice of tap stays the cause and is not fixed.
-     - ``clocks`` and ``scripts/clock_report.tcl``: fail in run
-       ``release11`` (71.7 ps), pass in run ``release11b`` (36.1 ps).
+       buffer of its own, aimed at the port mean for a port register, and
+       feeds it from the branch net with a pin nearest to it, judged by the
+       arrival at that pin plus the buffer's own stage (a macro's tap net
+       may serve). ``head_rst_n[0]_reg`` is now fed from a net 9.6 um away
+       (352.2 ps by the placement estimate against a mean of 377.1 ps),
+       where the driver-only choice had fed it over 133 um of leaf wire
+       and left it 71.7 ps late once routed. The ECO stage finds no port
+       register beyond the tolerance and adds no clock buffer.
+     - ``clocks`` and ``scripts/clock_report.tcl`` in run ``release11c``;
+       the ECO stage's log of that run (0 port registers beyond 40 ps).
    * - R-5
      - m
      - The global-route stage passed a temporary report name to the end
        of an incremental route.
      - The name is kept in a variable for the session and set before
        ``-start_incremental``.
-     - Run ``release11`` (the stage's log counts reports moved from other
-       names).
+     - Runs ``release11`` and ``release11c`` (the stage's log counts
+       reports moved from other names).
    * - RR-1
      - S
      - Swapping by setup slack reaches first the short paths that hold
@@ -426,7 +430,7 @@ the release 1.1 build.
        at FF in both modes and refuses a swap that leaves an endpoint under
        +5 ps.
      - ``slack`` at every level after the stage; the stage's log of
-       refused swaps, run ``release11``.
+       refused swaps, run ``release11c`` (``runs/leakage2.rst``).
    * - RR-2
      - S
      - An RVT driver's transition is about 22% slower, and the nets with
@@ -434,7 +438,7 @@ the release 1.1 build.
      - Slew and capacitance checked after each batch with a 10% margin;
        drivers of ``scan_en``, resets and nets of 32 loads or more keep
        their flavour.
-     - ``electrical`` at every corner in both modes, run ``release11``.
+     - ``electrical`` at every corner in both modes, run ``release11c``.
    * - RR-3
      - S
      - An implant cannot change in a metal-only fix, and an RVT spare NAND2
@@ -442,7 +446,7 @@ the release 1.1 build.
      - Spares are LVT; the stage takes cells by leakage saved per ps lost
        and stops at 45% of its input.
      - The stage's record of endpoints by slack before and after
-       (``runs/leakage1.rst``).
+       (``runs/leakage1.rst``, ``runs/leakage2.rst``).
    * - RR-4
      - m
      - Port flops are the larger share of a port path, and the ECO's
@@ -450,14 +454,15 @@ the release 1.1 build.
      - The stream port flops, port buffers and the ``m_axis_tready``
        enable tree keep their flavour; the ECO trial runs again on the 1.1
        base.
-     - The ECO trial and the ECO revision's sign-off, run ``release11``.
+     - The ECO trial and the ECO revision's sign-off, run ``release11c``.
    * - RR-5
      - m
      - A +20 ps floor against a +15 ps goal leaves 5 ps for correlation,
        and the SRAMs' 10% derate alone is about 22 ps.
      - The stage times with the extracted parasitics and the SDC's derates
        and is compared with sign-off on the worst endpoints.
-     - The correlation table in ``runs/leakage1.rst``.
+     - The correlation tables in ``runs/leakage1.rst`` and
+       ``runs/leakage2.rst``.
    * - RR-6
      - m
      - A plain SDC read with only the kit's Liberty leaves every partition
@@ -473,4 +478,6 @@ the release 1.1 build.
      - A cluster of buffers and inverters at each channel mouth and one
        more up each side.
      - The floorplan check's spare reach (25 um from every logic cell,
-       channel repeaters included).
+       channel repeaters included) and spare channel, run ``release11c``:
+       the channel clusters pass; the top's reach fails on one repeater in
+       the spine (26.6 um), see ``runs/release11c.rst``.

@@ -125,3 +125,12 @@ Runs that decided something have a record of their own beside this table.
      - as ``release11``
      - 0 router, 0 deck
      - 3,066 own cells (19,911 placed cells)
+   * - ``release11c``
+     - attn_head, attn_engine, attn_engine_eco
+     - ``make signoff`` from a clean checkout of 08349be with ``--release`` (SIGNOFF PASS at each level once the new hand-off views were committed, see ``runs/release11c.rst``)
+     - +20.1, +20.0, +20.0 (sign-off, SS, extracted)
+     - 0
+     - +19.5, +2.5, +1.7 (sign-off, FF, extracted)
+     - 0 at the partition; the top's as in ``route6``, with straight guides
+     - 0 router, 0 deck
+     - 4,996 (35,320 placed cells); 3,066 own cells (19,974 placed cells)

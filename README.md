@@ -8,7 +8,7 @@ the 128 most recent keys of its head. It is built in ASAP7 at 933 MHz
 hardened partition, `attn_head`. The input and output are 256-bit AXI4-Stream
 ports and the registers sit on 32-bit AHB-Lite.
 
-![attn_engine of release 1.1 (run release11): the four attn_head copies, the spine with its cells, and the center channel with the port repeaters](runs/release11_attn_engine.png)
+![attn_engine of release 1.1 (run release11c): the four attn_head copies, the spine with its cells, and the center channel with the port repeaters](runs/release11c_attn_engine.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration note is
@@ -17,30 +17,30 @@ the tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from run `release11` (`runs/release11.rst`), the release 1.1
-build, and for the top and the ECO revision from its continuation
-`release11b` with the ECO stage's port-register repair (flow of commit
-32dc0f4, hand-off views of commit 3206d9c): `signoff run --release` at
-each level on those databases, and the project's own checks on them. The
-RTL is that of commit d233155.
+Figures come from run `release11c` (`runs/release11c.rst`, leakage in
+`runs/leakage2.rst`): `make signoff` with `--release` in a clean checkout
+of commit 08349be, uninterrupted, whose sign-off part was run again at
+commit 4eb6b45 once the new hand-off views were committed (that commit
+changes no flow, constraint or configuration file), and the project's own
+checks on the same databases. The RTL is that of commit d233155.
 
 | Target | Limit | `attn_head` | `attn_engine` |
 |---|---|---|---|
-| Clock, core_clk | 1071.8 ps | setup +19.7 ps at SS, hold +19.5 ps at FF, extracted; shift setup +763.1 ps | setup +20.0 ps at SS, hold +5.3 ps at FF, extracted; shift setup +26.8 ps |
-| Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +20.0 ps at SS, hold +5.3 ps at FF; shift: +26.8 ps, +5.3 ps |
+| Clock, core_clk | 1071.8 ps | setup +20.1 ps at SS, hold +19.5 ps at FF, extracted; shift setup +763.8 ps | setup +20.0 ps at SS, hold +2.5 ps at FF, extracted; shift setup +22.5 ps |
+| Flat timing (own check, both netlists) | met | see `attn_engine` | func: setup +20.0 ps at SS, hold +2.5 ps at FF; shift: +22.5 ps, +2.5 ps |
 | Chunk period (`chunk_cycles`) | 4,400 cycles | 4,247 in the workload run | 4,247 |
-| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 35,320 placed | 14,577 synthesized, 19,911 placed |
+| Cells (plan, corrected to the measured size with `LANES` = 16) | about 30,000 and 14,600 synthesized | 29,808 synthesized, 35,320 placed | 14,577 synthesized, 19,974 placed |
 | Cells (locked ceiling, twice the first plan) | 52,000 and 30,000 | passes `size` | passes `size` |
 | Die area (goal) | 13,700 and 76,500 um2 | 13,558.7 um2 | 75,729 um2 (301.27 x 251.37 um) |
-| Utilization at global placement (project's definition) | 52% | 52.8% | 30.0% of the spine (the partitions set the top's size) |
-| Spare cells (`scripts/check_floorplan.py`) | about 1% of instances, a cluster within about 25 um of every logic cell | 310 spares and 62 ties in 31 clusters (0.89%), farthest logic cell 22.9 um | 216 spares and 48 ties in 24 clusters (1.10%), farthest logic cell 26.6 um (fails the 25 um check) |
-| Standard-cell leakage at TT and SS, 100 C (`scripts/leakage_report.tcl`) | at most half of release 1.0's | 0.0153 and 0.1605 mW (41.6% and 45.4% of 1.0's) | 0.0112 and 0.1138 mW (47.1% and 50.0% of 1.0's) |
-| Threshold flavours at the final database (cells) | SLVT at most 25% | LVT 41.4%, RVT 58.6%, SLVT 0 | LVT 33.7%, RVT 65.9%, SLVT 0.4% |
-| Port-register skew (sign-off, SS) | 5% of the period (53.6 ps) | 23.3 ps | 36.1 ps (52.0 ps in 1.0) |
+| Utilization at global placement (project's definition) | 52% | 52.8% | 30.2% of the spine (the partitions set the top's size) |
+| Spare cells (`scripts/check_floorplan.py`) | about 1% of instances, a cluster within about 25 um of every logic cell | 310 spares and 62 ties in 31 clusters (0.89%), farthest logic cell 22.9 um | 236 spares and 52 ties in 26 clusters (1.20%), farthest logic cell 26.6 um (fails the check's 25 um) |
+| Standard-cell leakage at TT and SS, 100 C (`scripts/leakage_report.tcl`) | at most half of release 1.0's | 0.0161 and 0.1605 mW (43.8% and 45.4% of 1.0's) | 0.0113 and 0.1108 mW (47.5% and 48.7% of 1.0's) |
+| Threshold flavours at the final database (cells) | SLVT at most 25% | LVT 34.0%, RVT 65.5%, SLVT 0.5% | LVT 23.3%, RVT 75.7%, SLVT 1.0% |
+| Port-register skew (sign-off, SS, functional mode) | 5% of the period (53.6 ps) | 23.2 ps | 25.8 ps (36.1 ps in the 1.1 candidate, 52.0 ps in 1.0) |
 | Static IR drop | 0.8% and 2.2% | 0.41% | 1.62% at the bump points |
-| Power on the workload | no higher than release 1.0's (30.9 and 143.0 mW) | 30.6 mW | 141.3 mW, the partitions at their own 30.6 mW |
+| Power on the workload | no higher than release 1.0's (30.9 and 143.0 mW) | 30.58 mW | 141.40 mW, the partitions at their own 30.58 mW |
 | DRC, LVS | no marker beyond stock | pass, pass | pass, pass |
-| Scan shift (own check) | every chain | 4 chains pass, 31 spare flops off the chains | 21 chains pass, through the partitions |
+| Scan shift (own check) | every chain | 4 chains pass, 31 spare flops off the chains | 21 chains pass, through the partitions, 146 spare flops off the chains |
 | Reset with unknown start state (own check) | no unknown after reset | see `attn_engine` | XPROP RESET PASS |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
@@ -55,62 +55,68 @@ assumes the SoC's mesh and bump lattice that the hand-off note states.
 ## Status
 
 Release 1.1 (see Release below). Every level passes `signoff run --release`
-and the pending list is empty. Two of the project's own targets are missed
-at the top and listed below (spare reach and the leakage margin).
+on databases built from a clean checkout in one uninterrupted run, and the
+pending list is empty. One of the project's own checks fails at the top
+(spare reach, below).
 
-- `attn_head` is signed off: SIGNOFF PASS, 30 checks with `--release`,
-  with the spare cells, the leakage stage's flavours and the new hand-off
-  views (`rebuilt`).
+- `attn_head` is signed off: SIGNOFF PASS, 30 checks with `--release`.
+  Its databases up to the ECO stage are equal by md5 to those of the 1.1
+  candidate (run `release11`); the leakage stage now keeps its clock cells.
 - `attn_engine` is signed off: SIGNOFF PASS, 31 checks with `--release`.
-  Its port-register skew is 36.1 ps: the tree stage gives every clock sink
-  beyond 80 um of its leaf a buffer of its own (design review R-4), and the
-  ECO stage feeds `head_rst_n[0]_reg`'s buffer again from a net beside it,
-  because the tree stage had taken it from a driver 133 um away (72 ps late
-  in run `release11`).
+  Port-register skew is fixed at its cause (design review R-4): the tree
+  stage feeds a far register's own tap from the net with a pin nearest to
+  it, and the ECO stage finds no port register to repair (25.8 ps). Hold
+  at FF is +2.5 ps: routing left 341 endpoints of the normalizer's hold
+  registers under the ECO stage's margin, and its one round repaired them
+  with 175 RVT delay cells; why those paths came out worse than in the
+  candidate build was not traced.
 - The I/O ECO revision (`attn_engine_eco`) is signed off on the 1.1 base:
-  SIGNOFF PASS, 32 checks with `--release`, with `frozen` against the base's
-  `final.odb`. It moves the `m_axis_` pins to the east edge with 1 cell
-  resized and 4 moved (275 nets routed again); setup +20.0 ps at SS and
-  hold +4.4 ps at FF at the ECO's budgets. The ECO trial on the 1.1 base,
-  run before the base was signed, met every port group's budget.
-- Spares: 1% of each level's instances in clusters of ten LVT cells. The
-  top's reach check fails by 1.6 um on a repeater that global routing added
-  after the spares were placed; every other spare check passes at both
-  levels.
-- Leakage: the partition meets the goal at both corners (41.6% and 45.4%
-  of 1.0's); the top reaches 47.1% at TT and 50.0% at SS, equal to half of
-  1.0's to the report's four places, with every candidate that its floors
-  allow swapped (`runs/leakage1.rst` gives what limits it). One attempt was
-  made, not three.
+  SIGNOFF PASS, 32 checks with `--release`, with `frozen` against the
+  base's `final.odb`: 1 cell resized and 4 moved, of at most 1,997; setup
+  +20.0 ps at SS and hold +1.7 ps at FF at the ECO's budgets. The ECO trial
+  on this base, run before the base was signed, met every port group's
+  budget (`s_axis_` inputs setup +12.1 ps, hold +12.0 ps).
+- Spares: about 1% of each level's instances in clusters of ten LVT cells,
+  topped up after global routing's repair. The top's reach check fails by
+  1.6 um on `wire6431`, a repeater that global routing's repair added: the
+  top-up ran before legalization and leaves out cells on a blocked spot,
+  where the repeater then stood. Every other spare check passes.
+- Leakage: both levels meet the goal at both corners, the partition at
+  43.8% and 45.4% of 1.0's standard-cell leakage (TT, SS), the top at 47.5%
+  and 48.7%, with every clock-network cell, the tree builder's dummy loads
+  included, at its flavour. The top's stage used up its candidates; its
+  second attempt, which tries again the cells that a halving had sent back
+  without evidence, took it from 50.0% (the candidate build) to 48.7%.
+  Power on the workload stays under 1.0's at both levels.
 - Hand-off: plain SDC per revision and mode, Liberty views with supply
   pins, port limits, leakage and shift-mode views. `make handoff-check`
   times the views alone in `sta` and gives sign-off's WNS and output-port
-  slacks within 0.01 ps at the partition and the top. The ECO revision's views agree with its sign-off likewise (within 0.01 ps).
-- Own checks on the final databases: scan shift, reset simulation, flat
-  timing (func setup +20.0 ps at SS, hold +5.3 ps at FF) and the clock
-  report pass; the floorplan check passes at the partition and fails the
-  top's spare reach (above).
-- CI: `.ci/run` with an empty HOME in a clean clone of commit 2d24a99
-  printed `ci: 5 passed, 0 failed` in 809 s (about 630 s in release 1.0).
+  slacks within 0.04 ps at all three levels.
+- Own checks on the final databases: scan shift, reset simulation, flat timing (func setup +20.0 ps at SS, hold +2.5 ps at FF;
+  the ECO revision's flat func setup +10.3 ps and hold +1.7 ps), the clock
+  report and the ECO revision's own checks pass;
+  the floorplan check passes at the partition and fails the top's spare
+  reach.
+- CI: `.ci/run` with an empty HOME in a clean clone of commit 08349be
+  printed `ci: 5 passed, 0 failed` in 677 s.
 
 Open and weak points, with their records:
 
-- The top's spare reach (above), and the top's leakage at the goal's edge.
-- The leakage stage swapped the tree builder's dummy clock loads
-  (`clkload*`, 279 in the partition and 174 in the top), against the
-  plan's rule that every clock-network cell keeps its flavour
+- The top's spare reach (above). A fix, the top-up after legalization, is
+  not in this release's flow; it is described in `runs/release11c.rst`.
+- The top's hold margin at FF (+2.5 ps, +1.7 ps in the ECO revision)
+  is smaller than in the candidate build (+5.3 ps), cause not traced.
+- The project's flat timing of the ECO revision reads +10.3 ps of setup at
+  SS on `u_stream_in.g_entry[1].u_gate.u_icg/ENA`, a clock gate that the
+  tree stage taps for being 98 um from its leaf, where sign-off's WNS is
+  +20.0 ps and the hand-off views' worst input port +22.3 ps; the
+  difference was not traced (+20.0 ps in the candidate build).
+- Leakage stage: the slew check after each batch reads only the swapped
+  cells' own nets, and its ranking uses a fixed share of each cell's delay
   (`runs/leakage1.rst`).
-- R-4 is repaired after routing, not at its cause: the tree stage still
-  chooses `head_rst_n[0]_reg`'s tap from a far driver.
-- The release 1.1 databases were built in one run with restarts: commits
-  that landed during it were taken in, the stages that they touched ran
-  again and gave the same databases by md5, and later outputs were
-  re-dated; the top's ECO stage was run in a folder of its own and its
-  database taken in (`runs/release11.rst`). No second clean run was made.
-- A rebuild of release 1.0's commit in this session stopped in the top's
-  ECO stage (router violations after a DRT-1231 retry) and did not take
-  run `release1`'s path; the cause was not found, so release 1.0's
-  reproduction on this machine is open.
+- A rebuild of release 1.0's commit on this machine, in an earlier
+  session, stopped in the top's ECO stage (router violations after a
+  DRT-1231 retry); release 1.0's reproduction on this machine is open.
 - SRAM timing on typical-only views; the IR figure's SoC assumptions; GDS
   and SPEF not committed (`make handoff` rebuilds them).
 - Mutants: the survivors of release 1.0's draw are listed with reasons in
@@ -118,20 +124,22 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.1 is commit 3206d9c (flow of commit 32dc0f4 and the hand-off views
-of its runs) with the records that follow it up to this README's commit,
-tag `v1.1`, which change no flow, constraint or configuration file. Its databases are those of runs `release11` and
-`release11b`. `signoff run --release`, in this checkout with the locked
-limits beside it:
+Release 1.1 is tag `v1.1`: the flow of commit 08349be, the hand-off views
+of commit 4eb6b45 and the records that follow them up to the commit that
+wrote this section, which change no flow, constraint or configuration
+file. Its databases are those of
+run `release11c`. `signoff run --release`, in the recipe:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
 |---|---|---|---|---|---|
-| `attn_head` | SIGNOFF PASS, 30 checks | +19.7 ps | +19.5 ps | 30.6 mW | 15 of 15 figures within 2% |
-| `attn_engine` | SIGNOFF PASS, 31 checks | +20.0 ps | +5.3 ps | 141.3 mW | 16 of 16 figures within 2% |
-| `attn_engine_eco` | SIGNOFF PASS, 32 checks | +20.0 ps | +4.4 ps | 141.3 mW | 16 of 16 figures within 2% |
+| `attn_head` | SIGNOFF PASS, 30 checks | +20.1 ps | +19.5 ps | 30.58 mW | 15 of 15 figures within 2% |
+| `attn_engine` | SIGNOFF PASS, 31 checks | +20.0 ps | +2.5 ps | 141.40 mW | 16 of 16 figures within 2% |
+| `attn_engine_eco` | SIGNOFF PASS, 32 checks | +20.0 ps | +1.7 ps | 141.39 mW | 16 of 16 figures within 2% |
 
 `runs/signoff.csv` holds each level's figures from a `--record` run of the
-same databases.
+same databases. The earlier 1.1 candidate (runs `release11` and
+`release11b`, commit dd44415, tag `v1.1-rc1`) was built with restarts and
+failed the top's spare reach; it is not the release.
 
 Release 1.0 is commit 9e6a618 (README and records up to commit c81d737,
 tag `v1.0`); `git checkout v1.0` and `make signoff` are its build, and its
@@ -151,7 +159,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: model tests, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through global placement with its constraint checks, `signoff run --early` at both levels, and the project's floorplan, reset and negative checks |
 | `make place` | Both levels through detailed placement |
 | `make final` | Both levels to routed databases and GDS, with the partition's LEF and Liberty views |
-| `make signoff` | Everything from a clean checkout: both levels and the ECO revision to GDS, the hand-off views, `signoff run` at each level, the ECO's own checks and the project's own checks (several hours) |
+| `make signoff` | Everything from a clean checkout: both levels and the ECO revision to GDS, the hand-off views, `signoff run` at each level (`SIGNOFF_FLAGS=--release` for a release), the ECO's own checks and the project's own checks (about four hours on 8 threads) |
 | `make project-checks` | The project's own checks on the final databases: floorplan, scan shift, reset simulation, flat timing, clock report |
 | `make handoff-views` | Copies the small hand-off views of every level into `handoff/` (by hand, after a change that moves them) |
 | `make handoff` | The integration views of each level in `build/handoff/` |
