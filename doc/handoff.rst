@@ -160,29 +160,31 @@ It compares the worst slack and the worst slack at an output port within
 not give. It also checks its own bad inputs first: the partition's SDC with
 the arrivals taken out must miss sign-off's port slacks, a missing report
 must fail, and an SoC driver and load beyond the view's limits must be
-reported. On the release 1.1 databases (runs ``release11`` and
-``release11b``) the check gave, in ps:
+reported. On the release 1.1 databases (run ``release11c``) the check gave,
+in ps:
 
 ==========  =====  ======  =================  ========  ========  ==========
 Level       Mode   Corner  Figure             Views     Sign-off  Difference
 ==========  =====  ======  =================  ========  ========  ==========
-attn_head   func   SS      setup WNS          19.66     19.65     0.01
-attn_head   func   SS      worst output port  89.66     89.66     0.00
-attn_head   func   FF      hold WNS           19.47     19.47     0.00
-attn_head   func   FF      worst output port  47.30     47.30     0.00
-attn_head   shift  SS      setup WNS          763.14    763.14    0.00
-attn_engine func   SS      setup WNS          20.04     20.04     0.00
-attn_engine func   SS      worst output port  102.90    102.90    0.00
-attn_engine func   FF      hold WNS           5.25      5.25      0.00
-attn_engine func   FF      worst output port  78.16     78.16     0.00
-attn_engine shift  SS      setup WNS          26.83     26.83     0.00
+attn_head   func   SS      setup WNS          20.11     20.11     0.00
+attn_head   func   SS      worst output port  88.91     88.91     0.00
+attn_head   func   FF      hold WNS           19.53     19.54     0.00
+attn_head   func   FF      worst output port  46.28     46.28     0.00
+attn_head   shift  SS      setup WNS          763.78    763.78    0.00
+attn_engine func   SS      setup WNS          20.03     20.03     0.00
+attn_engine func   SS      worst output port  116.29    116.28    0.01
+attn_engine func   FF      hold WNS           2.52      2.52      0.00
+attn_engine func   FF      worst output port  76.82     76.82     0.00
+attn_engine shift  SS      setup WNS          22.49     22.50     -0.01
 ==========  =====  ======  =================  ========  ========  ==========
 
-The partition's shift setup WNS is a port path (from ``scan_en``). The
-arrival is measured with the macros left out of the mean, as sign-off
-does. With the SRAMs counted in, the register nearest the mean was another
-one and the port slacks moved by 0.7 ps. The ECO revision's views agree with its sign-off within 0.01 ps as well
-(func setup +20.03 ps, hold +4.42 ps).
+The differences are rounded to 0.01 ps; the largest before rounding is the
+partition's shift-mode worst output port, 0.04 ps. The partition's shift
+setup WNS is a port path (from ``scan_en``). The arrival is measured with
+the macros left out of the mean, as sign-off does. With the SRAMs counted
+in, the register nearest the mean was another one and the port slacks
+moved by 0.7 ps. The ECO revision's views agree with its sign-off within
+0.01 ps as well (func setup +20.03 ps, hold +1.67 ps).
 
 Each Liberty view is written by ``write_timing_model`` in a session of its
 own and completed by ``scripts/handoff_liberty.py`` with the following.
@@ -517,10 +519,10 @@ section Spare cells gives a cluster's cells and how a fix uses them.
      - 62
      - 31
    * - ``attn_engine``, own cells
-     - 24, of them 4 in the center channel (buffers and inverters only)
-     - 216
-     - 48
-     - 20
+     - 26, of them 4 in the center channel (buffers and inverters only)
+     - 236
+     - 52
+     - 22
 
 Every spare input is tied to its cluster's ``TIEHIx1`` or ``TIELOx1``, every
 output is open, and the spare flops are on no scan chain, with their clock
@@ -545,12 +547,12 @@ views with a 10% derate, so they are estimates.
    * - ``attn_head``
      - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - +19.7 ps, +19.5 ps; +763.1 ps
-     - ``signoff run signoff/attn_head.toml --release`` on run ``release11``
+     - +20.1 ps, +19.5 ps; +763.8 ps
+     - ``signoff run signoff/attn_head.toml --release`` on run ``release11c``
    * - ``attn_head``
      - Power on the workload
      - none
-     - 30.6 mW, of which 18.6 mW in the four SRAMs: sign-off adds each
+     - 30.58 mW, of which 18.6 mW in the four SRAMs: sign-off adds each
        SRAM's stated 2.0 mW to its Liberty's clock-pin energy and leakage
        (about 2.6 mW), so power and IR are conservative by that share
      - the same run
@@ -562,12 +564,12 @@ views with a 10% derate, so they are estimates.
    * - ``attn_engine``
      - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
      - at least 0 ps
-     - +20.0 ps, +5.3 ps; +26.8 ps
-     - ``signoff run signoff/attn_engine.toml --release`` on run ``release11b``
+     - +20.0 ps, +2.5 ps; +22.5 ps
+     - ``signoff run signoff/attn_engine.toml --release`` on run ``release11c``
    * - ``attn_engine``
      - Power on the workload
      - none
-     - 141.3 mW, the partitions at their own 30.6 mW each
+     - 141.40 mW, the partitions at their own 30.58 mW each
      - the same run
    * - ``attn_engine``
      - Static IR drop, ``VDD`` and ``VSS``, at the bump points
@@ -577,17 +579,17 @@ views with a 10% derate, so they are estimates.
    * - ``attn_engine``
      - Flat timing across the levels, setup at SS and hold at FF (func)
      - at least 0 ps
-     - +20.0 ps, +5.3 ps
-     - ``make project-checks`` on run ``release11b``
+     - +20.0 ps, +2.5 ps
+     - ``make project-checks`` on run ``release11c``
    * - ``attn_engine_eco``
      - Setup WNS at SS, hold WNS at FF (func, ECO budgets); shift setup
      - at least 0 ps
-     - +20.0 ps, +4.4 ps; +26.8 ps
-     - ``signoff run signoff/attn_engine_eco.toml --release`` on run ``release11b``
+     - +20.0 ps, +1.7 ps; +22.5 ps
+     - ``signoff run signoff/attn_engine_eco.toml --release`` on run ``release11c``
    * - ``attn_engine_eco``
      - Power on the workload
      - none
-     - 141.3 mW
+     - 141.39 mW
      - the same run
    * - ``attn_engine_eco``
      - Static IR drop, ``VDD`` and ``VSS``
@@ -600,10 +602,14 @@ Not covered and open items
 
 - GDS and SPEF are not committed (7 and 14 MB each gzipped for the
   partition alone); ``make handoff`` rebuilds them into ``build/handoff``.
-- ``make signoff`` from a clean checkout (run ``release1``) rebuilt every
-  level's databases byte for byte equal to the ones whose figures this note
-  gives; it needed one flow fix on the way (design review, FP-15). GDS
-  files matched with their header dates left out.
+- The databases whose figures this note gives were built by ``make
+  signoff`` from a clean checkout in one run (``release11c``). For release
+  1.0, a second clean build (run ``release1``) gave every level's databases
+  byte for byte equal; no such second build was made for release 1.1. The
+  partition's databases of release 1.1 up to its ECO stage equal those of
+  the earlier 1.1 candidate by md5.
+- The top's floorplan check fails its spare reach: one repeater stands
+  26.6 um from the nearest cluster, against 25 um.
 - The Liberty views have no internal or switching power tables, only the
   leakage. Their ``area`` is the standard-cell area, not the outline, which is
   in the LEF.
