@@ -195,5 +195,8 @@ it, was tried on a copy of this run's ``cts.odb`` through the global-route
 stage (6 threads): it added three clusters, and the farthest logic cell
 from a cluster after the stage was ``delaybuf_8_core_clk`` at 22.4 um (a
 script that measures as the floorplan check does; it reads 26.6 um on this
-run's final database). The fix is not in this release's flow, and was not
-taken through routing.
+run's final database). The fix is not in this release's flow; it was
+committed after the release (commit 696724f). On the same copy the
+detailed-route stage then routed with 0 router violations, and the
+farthest logic cell was still 22.4 um from a cluster. The ECO, leakage
+and finish stages and sign-off were not run on it.

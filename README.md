@@ -102,8 +102,11 @@ pending list is empty. One of the project's own checks fails at the top
 
 Open and weak points, with their records:
 
-- The top's spare reach (above). A fix, the top-up after legalization, is
-  not in this release's flow; it is described in `runs/release11c.rst`.
+- The top's spare reach (above). A fix, the top-up after legalization,
+  is in the flow after the release (commit 696724f) and not in release
+  1.1; on a copy of the release's top tree it ran through global route
+  (farthest logic cell 22.4 um) and detailed route, not further
+  (`runs/release11c.rst`).
 - The top's hold margin at FF (+2.5 ps, +1.7 ps in the ECO revision)
   is smaller than in the candidate build (+5.3 ps), cause not traced.
 - The project's flat timing of the ECO revision reads +10.3 ps of setup at
@@ -124,10 +127,10 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.1 is tag `v1.1`: the flow of commit 08349be, the hand-off views
-of commit 4eb6b45 and the records that follow them up to the commit that
-wrote this section, which change no flow, constraint or configuration
-file. Its databases are those of
+Release 1.1 is tag `v1.1`, commit f1ca861: the flow of commit 08349be,
+the hand-off views of commit 4eb6b45 and the records that follow them,
+which change no flow, constraint or configuration file. Later commits
+change the flow (the spare top-up above) and are not part of it. Its databases are those of
 run `release11c`. `signoff run --release`, in the recipe:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
