@@ -97,8 +97,9 @@ pending list is empty. One of the project's own checks fails at the top
   report and the ECO revision's own checks pass;
   the floorplan check passes at the partition and fails the top's spare
   reach.
-- CI: `.ci/run` with an empty HOME in a clean clone of commit 08349be
-  printed `ci: 5 passed, 0 failed` in 677 s.
+- CI: `.ci/run` with an empty HOME printed `ci: 5 passed, 0 failed` in a
+  clean clone of commit 08349be (677 s, the release's flow) and of commit
+  e521263 (669 s, with the later spare top-up fix).
 
 Open and weak points, with their records:
 
