@@ -198,5 +198,12 @@ script that measures as the floorplan check does; it reads 26.6 um on this
 run's final database). The fix is not in this release's flow; it was
 committed after the release (commit 696724f). On the same copy the
 detailed-route stage then routed with 0 router violations, and the
-farthest logic cell was still 22.4 um from a cluster. The ECO, leakage
-and finish stages and sign-off were not run on it.
+farthest logic cell was still 22.4 um from a cluster. Its ECO stage
+began with 136 hold endpoints under the 2 ps margin, 21 pins over the slew
+limit and one port register, ``u_stream_out.g_entry[1].word[115]_reg``,
+40.1 ps early (328.2 ps against a mean of 368.3 ps at SS), whose clock pin
+it moved to another leaf net of its branch (no buffer added). After two
+rounds 12 hold endpoints were still under the margin; the run was stopped
+there, before its third round, so the leakage and finish stages and
+sign-off were not run on it. The tree-stage fix of R-4 thus left one port
+register just outside the ECO stage's 40 ps tolerance on this placement.
