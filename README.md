@@ -106,8 +106,10 @@ Open and weak points, with their records:
 - The top's spare reach (above). A fix, the top-up after legalization,
   is in the flow after the release (commit 696724f) and not in release
   1.1; on a copy of the release's top tree it ran through global route
-  (farthest logic cell 22.4 um) and detailed route, not further
-  (`runs/release11c.rst`).
+  (farthest logic cell 22.4 um), detailed route and two rounds of the ECO
+  stage, not further (`runs/release11c.rst`). In that trial the ECO stage
+  found one port register 40.1 ps early and moved its clock pin to another
+  leaf net, so the tree-stage fix of R-4 is not proven on every placement.
 - The top's hold margin at FF (+2.5 ps, +1.7 ps in the ECO revision)
   is smaller than in the candidate build (+5.3 ps), cause not traced.
 - The project's flat timing of the ECO revision reads +10.3 ps of setup at
