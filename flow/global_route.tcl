@@ -85,25 +85,17 @@ unset_dont_use $fast_hold_cells
 set incremental_report [file join $report_dir congestion_incremental.rpt]
 grt::set_congestion_report_file $incremental_report
 global_route -start_incremental
-proc legalize {} {
-  if {[info exists ::legalize_displacement]} {
-    detailed_placement -max_displacement $::legalize_displacement
-  } else {
-    detailed_placement
-  }
-}
-legalize
 
 # SPARE CELLS
 # Cells that the tree and the repairs above added beyond the spares' reach
-# get a cluster near them, once they are legalized, and the new clusters are
-# legalized in turn before the incremental route. Topped up before
-# legalization, a repeater that repair had left over a halo was not counted
-# and came to stand 26.6 um from every cluster.
+# get a cluster near them, before legalization and the incremental route.
 set spare_mode top_up
 source [file join [file dirname [info script]] spares.tcl]
-if {[llength $spare_added] > 0} {
-  legalize
+
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
 }
 global_route -end_incremental -congestion_report_file $incremental_report {*}$congestion_options
 set stray [move_stray_congestion_reports $stage_start $incremental_report]
