@@ -27,11 +27,11 @@ Revisions
      - 40%, 40%
    * - I/O ECO
      - ``attn_engine_eco``
-     - the stepping after A0
+     - a later stepping, with A0's function
      - east
      - 52%, 50%
 
-In the stepping after A0 the NPU vector unit moves to the engine's east side,
+In a later stepping the NPU vector unit moves to the engine's east side,
 so the ECO revision moves the ``m_axis_`` pins from the north edge to the east
 edge and meets the tighter stream budgets. The ECO is a script on the base's
 routed database and changes the top only. The RTL, the partitions (the same
@@ -39,6 +39,12 @@ GDS, LEF and Liberty), the die and every clock tree are frozen, and the ECO
 revision is proved equivalent to the unchanged RTL. Its netlist, LEF and
 Liberty therefore describe the same module, ``attn_engine``, and the level
 name appears only in the file names.
+
+For the same reason the ECO revision has A0's function, its ``ID``
+(0x4154_0100) and A0's erratum of ``STATUS`` after reset, and the SoC's
+driver must use A0's workaround with it. Stepping A1, a metal-only change of
+the base, fixes the erratum in the base only. The interface note (section
+Steppings) gives the erratum, its workaround and A1's behaviour.
 
 Views
 -----
@@ -163,20 +169,20 @@ must fail, and an SoC driver and load beyond the view's limits must be
 reported. On the release 1.1 databases (run ``release11c``) the check gave,
 in ps:
 
-==========  =====  ======  =================  ========  ========  ==========
-Level       Mode   Corner  Figure             Views     Sign-off  Difference
-==========  =====  ======  =================  ========  ========  ==========
-attn_head   func   SS      setup WNS          20.11     20.11     0.00
-attn_head   func   SS      worst output port  88.91     88.91     0.00
-attn_head   func   FF      hold WNS           19.53     19.54     0.00
-attn_head   func   FF      worst output port  46.28     46.28     0.00
-attn_head   shift  SS      setup WNS          763.78    763.78    0.00
-attn_engine func   SS      setup WNS          20.03     20.03     0.00
-attn_engine func   SS      worst output port  116.29    116.28    0.01
-attn_engine func   FF      hold WNS           2.52      2.52      0.00
-attn_engine func   FF      worst output port  76.82     76.82     0.00
-attn_engine shift  SS      setup WNS          22.49     22.50     -0.01
-==========  =====  ======  =================  ========  ========  ==========
+===========  =====  ======  =================  ========  ========  ==========
+Level        Mode   Corner  Figure             Views     Sign-off  Difference
+===========  =====  ======  =================  ========  ========  ==========
+attn_head    func   SS      setup WNS          20.11     20.11     0.00
+attn_head    func   SS      worst output port  88.91     88.91     0.00
+attn_head    func   FF      hold WNS           19.53     19.54     0.00
+attn_head    func   FF      worst output port  46.28     46.28     0.00
+attn_head    shift  SS      setup WNS          763.78    763.78    0.00
+attn_engine  func   SS      setup WNS          20.03     20.03     0.00
+attn_engine  func   SS      worst output port  116.29    116.28    0.01
+attn_engine  func   FF      hold WNS           2.52      2.52      0.00
+attn_engine  func   FF      worst output port  76.82     76.82     0.00
+attn_engine  shift  SS      setup WNS          22.49     22.50     -0.01
+===========  =====  ======  =================  ========  ========  ==========
 
 The differences are rounded to 0.01 ps; the largest before rounding is the
 partition's shift-mode worst output port, 0.04 ps. The partition's shift

@@ -136,8 +136,9 @@ access.
      - ``ID``
      - RO
      - fabric
-     - 0x4154_0100
-     - Block identifier and revision
+     - 0x4154_0100 (A0), 0x4154_0101 (A1)
+     - bits 31:16 block identifier 0x4154, bits 15:8 major revision 0x01,
+       bits 7:0 stepping (section Steppings)
    * - 0x004
      - ``STATUS``
      - RO
@@ -145,10 +146,11 @@ access.
      - 0x0000_0001
      - bit 0 ``CORE_RESET``: the core is in reset or its reset has not yet
        been seen released. bit 1 ``INIT_BUSY``: the bias table is being
-       cleared. bit 2 ``CHUNK_ACTIVE``: a chunk has been accepted and its
-       passes have not finished reading the rings. Bits 1 and 2 are copies
-       of core state taken through synchronizers and lag it by up to 3
-       ``fabric_clk`` cycles.
+       cleared (on A1, only once bit 0 is clear). bit 2 ``CHUNK_ACTIVE``: a
+       chunk has been accepted and its passes have not finished reading the
+       rings. Bits 1 and 2 are copies of core state taken through
+       synchronizers and lag it by up to 3 ``fabric_clk`` cycles. On A0 they
+       can read 0 for a short time after either reset (section Steppings).
    * - 0x008
      - ``SCORE_SCALE``
      - RW
@@ -167,7 +169,8 @@ access.
      - core
      - 0
      - bits 15:0, dropped chunks, saturating at 0xFFFF. Any write sets it
-       to 0.
+       to 0, so a read followed by a clearing write loses the drops that
+       land between the two accesses.
    * - 0x014
      - ``CHUNK_COUNT``
      - RO
@@ -235,10 +238,16 @@ Requests that meet
      - The access is performed first and gets OKAY. A write is used by that
        chunk, because its passes start at least four cycles later.
    * - ``SCORE_SCALE`` or ``OUT_SCALE`` written during a chunk
-     - The write takes effect at once in the register, and is used from the
-       next chunk whose first pass starts after it. Both scales are copied at
-       a chunk's first pass and carried with its rows through the normalizer,
-       so the rows of one chunk never mix two settings.
+     - The register (``score_scale``, ``out_scale``) takes the write at the
+       ``core_clk`` edge at which ``ack_toggle`` toggles for it. The
+       sequencer copies both scales into ``seq_scale`` and
+       ``chunk_out_scale`` at the edge that ends the cycle in which the
+       chunk's first pass commits (``commit`` high with ``pass_index`` = 0),
+       3 cycles before that pass's ``seq_start``. A write taken before that
+       edge is used by the chunk, and one taken at that edge or later is
+       used from the next chunk. The output scale travels with the chunk's
+       rows through the normalizer, so the rows of one chunk never mix two
+       settings.
    * - ``DROP_COUNT`` written in the cycle in which a chunk is dropped
      - The write wins and the count reads 0.
    * - Q beat against a query row not yet loaded by the chunk being computed
@@ -279,13 +288,39 @@ Resets
      - Every core-domain register, the bias table and all stream traffic
 
 ``core_rst_n`` is taken through a two-flop synchronizer for both assertion and
-release, so the core enters reset 2 to 3 ``core_clk`` edges after the pin falls
-and leaves it 2 to 3 edges after the pin rises. In the cycle in which the
-synchronized reset asserts, ``s_axis_tready`` and ``m_axis_tvalid`` fall, so no
-beat is transferred on an edge where the core is in reset. Beats transferred
-before that edge and not yet passed on are lost. A source that is not reset
-with the core continues mid-chunk, and the engine recovers at the next chunk
-boundary by the TLAST rules above.
+release (``core_sync_rst_n``), whose output is registered again before use:
+once for each stream port, once for each partition and once for the rest of
+the core. Each partition registers its copy once more inside. Counting the
+first ``core_clk`` edge after the pin changes as edge 1, the synchronizer's
+output follows the pin at edge 2 or 3, and each reset below asserts and
+releases at the edge given, the later one when edge 1 misses the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset signal
+     - Used by
+     - Edge
+   * - ``stream_in_rst_n``, ``stream_out_rst_n``
+     - input and output stream ports
+     - 3 or 4
+   * - ``rst_n``
+     - registers, load bus, sequencer, normalizer
+     - 3 or 4
+   * - ``head_rst_n[3:0]``
+     - the partitions' ``rst_n`` ports
+     - 3 or 4
+   * - ``rst_n_q`` in ``attn_head``
+     - the partition's logic
+     - 4 or 5
+
+Flops with a synchronous reset take their reset value at the edge after
+their reset signal asserts. ``s_axis_tready`` and ``m_axis_tvalid`` are
+gated by the port's reset directly, so they fall in the cycle in which it
+asserts and no beat is transferred on an edge where the port is in reset.
+Beats transferred before that edge and not yet passed on are lost. A source
+that is not reset with the core continues mid-chunk, and the engine recovers
+at the next chunk boundary by the TLAST rules above.
 
 After a core reset the engine clears the 256 rows of the bias table, one per
 cycle, and only then raises ``s_axis_tready``. Keys older than the start of the
@@ -298,7 +333,8 @@ high, so a transfer in the first cycle after the release is served. Its copy
 into ``core_clk`` holds the core half of the handshake in reset.
 
 In scan shift (``test_mode`` high) both reset synchronizers are bypassed and
-the resets come straight from the pins.
+the resets come straight from the pins. The registered copies after them are
+scan flops on the chains.
 
 Partition interface
 -------------------
@@ -421,7 +457,7 @@ pins in the mouths of the center channel (``m_axis_tready`` north, the rest
 south), because an input pin over a partition could not be repeated to the
 spine within the slew limit.
 
-The ECO revision (``attn_engine_eco``, the next stepping) moves every
+The I/O ECO revision (``attn_engine_eco``) moves every
 ``m_axis_`` pin to the east edge, within the spine's height:
 ``m_axis_tdata[0:255]`` south to north, then ``m_axis_tlast``,
 ``m_axis_tvalid`` and ``m_axis_tready``, on the pitch and layers of the west
@@ -430,3 +466,67 @@ column with the bit index, so this order again leaves the register without
 crossings. Every other pin stays where the base has it.
 
 Each pin's place is in ``pins.rst`` of the level's hand-off folder.
+
+Steppings
+---------
+
+Every stepping has the ports, registers and behaviour given above, except
+where this section says otherwise. Software tells the steppings apart by
+``ID`` bits 7:0. The I/O ECO revision reads as A0, whose function it has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - ``m_axis_`` pins
+     - Function
+   * - A0
+     - 0x4154_0100
+     - north edge
+     - Release 1.1's base, with the erratum below
+   * - A1
+     - 0x4154_0101
+     - north edge
+     - A metal-only change of A0's base that fixes ``STATUS`` after reset
+   * - I/O ECO revision
+     - 0x4154_0100
+     - east edge
+     - A0's, with its erratum, because the revision must prove equivalent to
+       the unchanged RTL
+
+A0 erratum: STATUS after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On A0, ``STATUS`` can read 0x0 for one ``fabric_clk`` cycle right after a
+core reset, before ``INIT_BUSY`` shows the bias clear. The core's
+``init_busy`` resets to 0 and follows the clear one ``core_clk`` cycle after
+the reset ends, and ``CORE_RESET`` and ``INIT_BUSY`` cross into
+``fabric_clk`` through separate synchronizers. When a ``fabric_clk`` edge
+falls in that ``core_clk`` cycle, which happens in about 43% of resets
+(1071.8 ps of each 2,500 ps ``fabric_clk`` period),
+``CORE_RESET`` clears one cycle before ``INIT_BUSY`` sets. A driver that
+polls ``STATUS`` for 0 then writes ``BIAS`` during the clear and gets ERROR.
+
+After ``ahb_hresetn`` alone, bits 1 and 2 read 0 for two ``fabric_clk``
+cycles whatever the core is doing, because their synchronizers are reset
+with the bus.
+
+Workaround: before the first ``BIAS`` write after either reset, read
+``STATUS`` = 0 twice, with the reads at least three ``fabric_clk`` cycles
+apart.
+
+A1 behaviour
+~~~~~~~~~~~~
+
+- ``init_busy`` resets to 1 in the core, so it is already set when the core
+  reset ends.
+- ``STATUS`` bit 1 is set only once the core's reset is seen released on
+  ``fabric_clk`` (bit 0 clear). ``STATUS`` reads 0x1 in reset, then 0x2 until
+  the clear ends, and never 0x0 in between.
+- The two status synchronizers have no reset, so bits 1 and 2 are true in
+  the first cycle after ``ahb_hresetn`` ends. The bus reset's minimum length
+  with ``fabric_clk`` running covers their two stages.
+
+Nothing else changes. A0's workaround does no harm on A1, so one driver
+serves both steppings.

@@ -130,11 +130,12 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.1 is tag `v1.1`, commit f1ca861: the flow of commit 08349be,
-the hand-off views of commit 4eb6b45 and the records that follow them,
-which change no flow, constraint or configuration file. Later commits
-change the flow (the spare top-up above) and are not part of it. Its databases are those of
-run `release11c`. `signoff run --release`, in the recipe:
+Release 1.1 is commit f1ca861: the flow of commit 08349be, the hand-off
+views of commit 4eb6b45, the records of commit 8583ede and the hand-off
+note of f1ca861, which change no flow, constraint or configuration file.
+Later commits change the flow (the spare top-up above) and are not part of
+it. Its databases are those of run `release11c`. `signoff run --release`,
+in the recipe:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
 |---|---|---|---|---|---|
@@ -144,12 +145,16 @@ run `release11c`. `signoff run --release`, in the recipe:
 
 `runs/signoff.csv` holds each level's figures from a `--record` run of the
 same databases. The earlier 1.1 candidate (runs `release11` and
-`release11b`, commit dd44415, tag `v1.1-rc1`) was built with restarts and
-failed the top's spare reach; it is not the release.
+`release11b`, commit dd44415) was built with restarts and failed the top's
+spare reach; it is not the release.
 
-Release 1.0 is commit 9e6a618 (README and records up to commit c81d737,
-tag `v1.0`); `git checkout v1.0` and `make signoff` are its build, and its
-figures and `--release` runs are in `runs/release1.rst`.
+Release 1.0 is commit c81d737: the flow and configuration of commit
+9e6a618, the README of commit 40498de and the records up to c81d737.
+`git checkout c81d737` and `make signoff` are its build, and its figures
+and `--release` runs are in `runs/release1.rst`.
+
+The repository carries no tags, so each release is named and checked out by
+its commit (`git checkout f1ca861` for release 1.1).
 
 ## Building
 
