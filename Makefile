@@ -560,3 +560,62 @@ checks-negative-eco:
 	grep -q "^constraints m_axis_\* .*FAIL$$" build/checks/eco_bad.log
 	grep -q "^east pins .*FAIL$$" build/checks/eco_bad.log
 	grep -q "^east pin order .*FAIL$$" build/checks/eco_bad.log
+
+# STEPPING A1
+# A metal-only change of stepping A0's final top database. The patches in
+# eco/ are applied to copies of the RTL and the testbench, the RTL copy is
+# synthesized as the reference for equivalence, and flow/a1_spares.tcl maps
+# the patch onto spare cells. The changed nets are then routed alone by
+# flow/a1_route.tcl, with every other wire held. A1 starts only from the
+# A0 database fingerprinted in eco/a0_top.md5.
+A1 := build/attn_engine_a1
+A1_SOURCES := $(A1)/sources.stamp
+TB := $(wildcard tb/*.sv)
+
+.PHONY: a1-final a1-image a1-erratum checks-negative-a1
+
+$(A1_SOURCES): $(RTL) $(TB) eco/a1_rtl.patch eco/a1_tb.patch
+	rm -rf $(A1)/rtl $(A1)/tb
+	mkdir -p $(A1)/rtl $(A1)/tb
+	cp $(RTL) $(A1)/rtl/
+	cp $(TB) $(A1)/tb/
+	cd $(A1) && patch -s -p0 < $(CURDIR)/eco/a1_rtl.patch && patch -s -p0 < $(CURDIR)/eco/a1_tb.patch
+	touch $@
+
+$(A1)/synth.v: $(A1_SOURCES) flow/synth.tcl flow/libs.tcl
+	DESIGN_TOP=attn_engine BLACKBOXES=attn_head OUT_DIR=$(A1) \
+		RTL_FILES="$(A1)/rtl/attn_pkg.sv $(filter-out $(A1)/rtl/attn_pkg.sv,$(sort $(patsubst rtl/%,$(A1)/rtl/%,$(RTL))))" \
+		$(YOSYS) -q -l $(A1)/synth.log -c flow/synth.tcl
+
+$(A1)/start.log: $(ENGINE)/final.odb $(ENGINE)/final.gds eco/a0_top.md5 scripts/fingerprint.py
+	mkdir -p $(A1)
+	$(PYTHON) scripts/fingerprint.py --check eco/a0_top.md5 > $@.part || \
+		{ cat $@.part; echo "stepping A1: the start is not stepping A0 as released (eco/a0_top.md5)"; exit 1; }
+	mv $@.part $@
+
+$(A1)/patched.odb $(A1)/changed_nets.txt $(A1)/spares.rpt &: $(A1)/start.log flow/a1_spares.tcl
+	START=$(ENGINE)/final.odb OUT_DIR=$(A1) $(OPENROAD) -exit -no_init -no_splash -log $(A1)/a1_spares.log flow/a1_spares.tcl
+
+$(A1)/routed.odb: $(A1)/patched.odb $(A1)/changed_nets.txt flow/a1_route.tcl $(HEAD_VIEWS)
+	$(call stage,attn_engine_a1,a1_route,a1_route)
+
+$(A1)/final.odb $(A1)/final.def $(A1)/final.v $(A1)/final.spef &: $(A1)/routed.odb flow/a1_finish.tcl
+	$(call stage,attn_engine_a1,a1_finish,a1_finish)
+
+$(A1)/final.gds: $(A1)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn_head.lef
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=attn_engine -rd def_file=$(A1)/final.def -rd out_file=$@ \
+		-rd lef_files="$(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram7_256x32.lef $(HEAD)/attn_head.lef" \
+		-rd gds_files="$(CELL_GDS)" -rd block_gds="$(HEAD)/final.gds" > $(A1)/stream.log
+	tail -n 1 $(A1)/stream.log
+
+a1-final: $(A1)/synth.v $(A1)/final.gds $(A1)/reports/final_func_ss_ff.rpt $(A1)/reports/final_shift_ss_ff.rpt \
+	$(A1)/reports/final_func_tt.rpt
+a1-image: $(A1)/layout.png
+
+checks-negative: checks-negative-a1
+
+checks-negative-a1:
+	mkdir -p build/checks
+	! $(PYTHON) scripts/fingerprint.py --check tests/cases/fingerprint_bad.md5 > build/checks/fingerprint_bad.log
+	grep -q "^tests/cases/leakage_bad.def: .*FAIL$$" build/checks/fingerprint_bad.log
+	grep -q "^build/checks/missing.gds: .*FAIL$$" build/checks/fingerprint_bad.log
