@@ -207,7 +207,8 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)
 	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb
 check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.odb && \
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(ENGINE)/final.odb --partition attn_head=$(HEAD)/final.odb
-check_xprop_reset = $(PYTHON) scripts/xprop_reset.py
+check_xprop_reset = $(PYTHON) scripts/xprop_reset.py && $(MAKE) $(A1_SOURCES) && \
+	$(PYTHON) scripts/xprop_reset.py --design designs/attn_engine_a1.json --work build/checks/xprop_a1
 # Flat timing and the clock report read the routed levels, which CI does
 # not build, so each is seen failing on its bad input here, before its runs.
 # Every mode, corner and level runs before the check fails.
@@ -242,12 +243,16 @@ script_clocks = scripts/clock_report.tcl
 # the base's report.
 signoff: final
 	$(MAKE) eco-final
+	$(MAKE) a1-final
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/attn_head.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_head
 	$(SIGNOFF) run signoff/attn_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine
 	$(SIGNOFF) run signoff/attn_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_eco
+	$(SIGNOFF) run signoff/attn_engine_a1.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_a1
+	$(MAKE) a1-erratum
 	$(MAKE) handoff-check
 	$(MAKE) eco-check
+	$(MAKE) a1-check
 	$(MAKE) project-checks
 	$(MAKE) leakage-report
 
@@ -350,13 +355,13 @@ clean-engine:
 HANDOFF := build/handoff
 HANDOFF_COMMITTED := handoff
 HANDOFF_SOURCE ?= build
-HANDOFF_LEVELS := attn_head attn_engine attn_engine_eco
+HANDOFF_LEVELS := attn_head attn_engine attn_engine_eco attn_engine_a1
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_MEASURED := $(HANDOFF)/measured
 TCLSH ?= tclsh
 handoff_lib = $(if $(filter attn_head,$(1)),lib,lib.gz)
-handoff_block = $(patsubst %_eco,%,$(1))
+handoff_block = $(patsubst %_a1,%,$(patsubst %_eco,%,$(1)))
 handoff_partition_view = $(if $(filter attn_head,$(1)),,$(HANDOFF)/attn_head/attn_head_$(2).lib)
 handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).$(call handoff_lib,$(1)) \
 	$(HANDOFF)/$(1)/$(1)_shift_$(corner).$(call handoff_lib,$(1))) \
@@ -572,7 +577,7 @@ A1 := build/attn_engine_a1
 A1_SOURCES := $(A1)/sources.stamp
 TB := $(wildcard tb/*.sv)
 
-.PHONY: a1-final a1-image a1-erratum checks-negative-a1
+.PHONY: a1-final a1-image a1-erratum a1-check checks-negative-a1
 
 $(A1_SOURCES): $(RTL) $(TB) eco/a1_rtl.patch eco/a1_tb.patch
 	rm -rf $(A1)/rtl $(A1)/tb
@@ -619,3 +624,13 @@ checks-negative-a1:
 	! $(PYTHON) scripts/fingerprint.py --check tests/cases/fingerprint_bad.md5 > build/checks/fingerprint_bad.log
 	grep -q "^tests/cases/leakage_bad.def: .*FAIL$$" build/checks/fingerprint_bad.log
 	grep -q "^build/checks/missing.gds: .*FAIL$$" build/checks/fingerprint_bad.log
+
+# Scan shift through the stepping's chains, with the partitions, and flat
+# timing of the stepping in both modes at SS and FF.
+a1-check:
+	$(PYTHON) scripts/scan_shift.py attn_engine --db $(A1)/final.odb --partition attn_head=$(HEAD)/final.odb --work build/checks/scan_a1
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	  FLAT_TOP=attn_engine_a1 MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl \
+	    > build/flat_timing_a1_$${mode}_$$corner.log || status=1; \
+	  tail -n 1 build/flat_timing_a1_$${mode}_$$corner.log; \
+	done; done; exit $$status

@@ -11,6 +11,7 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 # sign-off reads the flow's view, which has the same arcs.
 source flow/libs.tcl
 set level_macros(attn_engine_eco) $level_macros(attn_engine)
+set level_macros(attn_engine_a1) $level_macros(attn_engine)
 suppress_msg 1212
 set libraries [concat [kit_liberty [string toupper $corner]] [macro_liberty $level]]
 if {$level ne "attn_head"} {
@@ -32,7 +33,7 @@ foreach file [list $netlist $parasitics] {
   }
 }
 read_verilog $netlist
-set module [expr {$level eq "attn_engine_eco" ? "attn_engine" : $level}]
+set module [expr {$level in {attn_engine_eco attn_engine_a1} ? "attn_engine" : $level}]
 if {![link_design -no_black_boxes $module]} {
   error "$level does not link"
 }

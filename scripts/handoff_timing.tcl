@@ -10,6 +10,7 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 # corner's SPEF and the plain SDC of the mode.
 source flow/libs.tcl
 set level_macros(attn_engine_eco) $level_macros(attn_engine)
+set level_macros(attn_engine_a1) $level_macros(attn_engine)
 suppress_msg 1212
 set files [concat [kit_liberty [string toupper $corner]] [macro_liberty $level]]
 if {$level ne "attn_head"} {
@@ -27,7 +28,7 @@ foreach file $files {
   read_liberty $file
 }
 read_verilog $netlist
-set module [expr {$level eq "attn_engine_eco" ? "attn_engine" : $level}]
+set module [expr {$level in {attn_engine_eco attn_engine_a1} ? "attn_engine" : $level}]
 if {![link_design -no_black_boxes $module]} {
   error "$level does not link"
 }

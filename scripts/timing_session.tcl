@@ -41,6 +41,7 @@ if {![file exists $sdc_file]} {
 source flow/libs.tcl
 # The I/O ECO revision holds the base's macros.
 set level_macros(attn_engine_eco) $level_macros(attn_engine)
+set level_macros(attn_engine_a1) $level_macros(attn_engine)
 suppress_msg 1212
 set read_libraries {}
 foreach corner $corners {
@@ -64,7 +65,7 @@ foreach level [lreverse $levels] {
   read_verilog $file($level,v)
 }
 # The I/O ECO revision's netlist keeps the base's module name.
-set module [expr {$top eq "attn_engine_eco" ? "attn_engine" : $top}]
+set module [expr {$top in {attn_engine_eco attn_engine_a1} ? "attn_engine" : $top}]
 if {![link_design -no_black_boxes $module]} {
   error "$top does not link"
 }

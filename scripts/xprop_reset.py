@@ -33,6 +33,7 @@ def run(command, log, timeout, what, cwd=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of attn_engine in Icarus.")
+    parser.add_argument("--design", default=str(DESIGN), help="design description with the RTL files")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL first (negative tests)")
     parser.add_argument("--work", default="build/checks/xprop", help="scratch folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
@@ -41,9 +42,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # SOURCES
-    if not DESIGN.is_file() or not BENCH.is_file():
-        raise CheckError(f"{DESIGN} or {BENCH} not found")
-    design = json.loads(DESIGN.read_text())
+    design_file = Path(arguments.design)
+    if not design_file.is_file() or not BENCH.is_file():
+        raise CheckError(f"{design_file} or {BENCH} not found")
+    design = json.loads(design_file.read_text())
     sources = [Path(name) for name in design["files"]] + sorted(Path("sim").glob("*.sv"))
     missing = [str(source) for source in sources if not source.is_file()]
     if missing:
@@ -58,8 +60,15 @@ def main():
             work / "patch.log", arguments.timeout, f"applying {arguments.patch}")
         sources = [copy / source for source in sources]
 
+    # The expected ID is the stepping's own, taken from its register file.
+    registers = [source for source in sources if source.name == "attn_ahb_regs.sv"]
+    identifier = re.search(r"BLOCK_ID\s*=\s*32'h([0-9a-fA-F_]+)\s*;", registers[0].read_text()) if registers else None
+    if identifier is None:
+        raise CheckError("no BLOCK_ID in attn_ahb_regs.sv of the design")
+    expected_id = identifier.group(1).replace("_", "")
+
     # SIMULATION
-    run(["iverilog", "-g2012", "-s", "xprop_reset_tb", "-o", str(work / "xprop.vvp"), str(BENCH)]
+    run(["iverilog", "-g2012", f"-DEXPECTED_ID=32'h{expected_id}", "-s", "xprop_reset_tb", "-o", str(work / "xprop.vvp"), str(BENCH)]
         + [str(source) for source in sources], work / "compile.log", arguments.timeout, "compiling the reset bench")
     compile_text = (work / "compile.log").read_text()
     if re.search(r"\bsorry\b", compile_text, re.I):

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The identifier of the stepping under test, read from its RTL by the check.
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'h4154_0100
+`endif
+
 module xprop_reset_tb;
   localparam real CORE_PERIOD_NS = 1.0718;
   localparam real FABRIC_PERIOD_NS = 2.5;
@@ -181,7 +186,7 @@ module xprop_reset_tb;
     ahb_read(12'h000, id_word, id_error, id_done);
     ahb_read(12'h008, scale_word, scale_error, scale_done);
     result("ahb_reads", id_done && scale_done && id_error === 1'b0 && scale_error === 1'b0 &&
-           id_word === 32'h4154_0100 && scale_word === 32'h0000_1000,
+           id_word === `EXPECTED_ID && scale_word === 32'h0000_1000,
            $sformatf("ID %h resp %b, SCORE_SCALE %h resp %b", id_word, id_error, scale_word, scale_error));
 
     // ONE CHUNK INTO A STALLED SINK
