@@ -202,7 +202,7 @@ build/%/layout.png: build/%/final.odb scripts/layout_image.py
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off partition first, and then the
 # project's own checks run. Set PROJECT_CHECKS to choose among them.
-PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing clocks
+PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing clocks reset_ack
 check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)/final.odb && \
 	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb
 check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.odb && \
@@ -230,11 +230,23 @@ check_clocks = $(negative_clocks) || exit 1; status=0; \
 	for top in attn_head attn_engine; do for mode in func shift; do for corner in ss ff; do \
 	FLAT_TOP=$$top MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/clock_report.tcl > build/clock_report_$${top}_$${mode}_$$corner.log || status=1; \
 	done; done; done; exit $$status
+# Reset and acknowledge order on the routed top, one corner a run, seen
+# failing first on a reset register slowed by a derate.
+negative_reset_ack = mkdir -p build/checks/reset_ack_slow_reset && \
+	cat constraints/attn_engine_func.sdc tests/cases/reset_ack_slow_reset.sdc > build/checks/reset_ack_slow_reset/attn_engine_func.sdc && \
+	! SDC_DIR=build/checks/reset_ack_slow_reset CORNER=ss $(STA) -no_splash -exit scripts/reset_ack_order.tcl > build/checks/reset_ack_slow_reset.log && \
+	grep -q "^reset and acknowledge order ss: FAIL (margin -" build/checks/reset_ack_slow_reset.log
+check_reset_ack = $(negative_reset_ack) || exit 1; status=0; \
+	for corner in ss ff; do \
+	CORNER=$$corner $(STA) -no_splash -exit scripts/reset_ack_order.tcl > build/reset_ack_order_$$corner.log || status=1; \
+	tail -n 1 build/reset_ack_order_$$corner.log; \
+	done; exit $$status
 script_floorplan = scripts/check_floorplan.py
 script_scan_shift = scripts/scan_shift.py
 script_xprop_reset = scripts/xprop_reset.py
 script_flat_timing = scripts/flat_timing.tcl
 script_clocks = scripts/clock_report.tcl
+script_reset_ack = scripts/reset_ack_order.tcl
 
 # Both revisions and every level's hand-off views from a clean checkout, then
 # sign-off of each level and the project's own checks. Sign-off's rebuilt
@@ -264,6 +276,7 @@ project-checks:
 	    xprop_reset) script=$(script_xprop_reset); command='$(check_xprop_reset)';; \
 	    flat_timing) script=$(script_flat_timing); command='$(check_flat_timing)';; \
 	    clocks) script=$(script_clocks); command='$(check_clocks)';; \
+	    reset_ack) script=$(script_reset_ack); command='$(check_reset_ack)';; \
 	    *) echo "unknown check $$check"; exit 1;; \
 	  esac; \
 	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing"; exit 1; fi; \
@@ -577,7 +590,7 @@ A1 := build/attn_engine_a1
 A1_SOURCES := $(A1)/sources.stamp
 TB := $(wildcard tb/*.sv)
 
-.PHONY: a1-final a1-image a1-erratum a1-check checks-negative-a1
+.PHONY: a1-final a1-image a1-erratum a1-bench a1-check checks-negative-a1
 
 $(A1_SOURCES): $(RTL) $(TB) eco/a1_rtl.patch eco/a1_tb.patch
 	rm -rf $(A1)/rtl $(A1)/tb
@@ -624,6 +637,10 @@ checks-negative-a1:
 	! $(PYTHON) scripts/fingerprint.py --check tests/cases/fingerprint_bad.md5 > build/checks/fingerprint_bad.log
 	grep -q "^tests/cases/leakage_bad.def: .*FAIL$$" build/checks/fingerprint_bad.log
 	grep -q "^build/checks/missing.gds: .*FAIL$$" build/checks/fingerprint_bad.log
+	! $(PYTHON) scripts/a1_erratum.py --rtl-patch eco/a1_rtl.patch --work build/checks/a1_erratum_fixed \
+		--log build/checks/a1_erratum_fixed.log > build/checks/a1_erratum_fixed.out
+	grep -q "^test=status_reset,seed=21: passed on this RTL, where the erratum must fail it  FAIL$$" build/checks/a1_erratum_fixed.out
+	grep -q "^test=status_bus_reset,seed=22: passed on this RTL" build/checks/a1_erratum_fixed.out
 
 # Scan shift through the stepping's chains, with the partitions, and flat
 # timing of the stepping in both modes at SS and FF.
@@ -634,3 +651,13 @@ a1-check:
 	    > build/flat_timing_a1_$${mode}_$$corner.log || status=1; \
 	  tail -n 1 build/flat_timing_a1_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# A1 BENCH
+# The A1 bench's new tests must fail on A0's RTL with the erratum's log
+# lines, which build/attn_engine_a1/erratum.log keeps, and pass on A1's.
+a1-erratum:
+	$(PYTHON) scripts/a1_erratum.py
+
+a1-bench:
+	$(PYTHON) scripts/a1_erratum.py --rtl-patch eco/a1_rtl.patch --expect pass --bench-runs \
+		--work $(A1)/bench --log $(A1)/bench.log

@@ -68,14 +68,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=regs +seed=3",
+      "+test=regs +seed=3 +then=status_reset",
       "+test=reset_core +seed=4",
       "+test=reset_stream +seed=5",
-      "+test=reset_fabric +seed=6",
+      "+test=reset_fabric +seed=6 +then=status_bus_reset",
       "+test=reset_both +seed=7",
       "+test=malformed +seed=8",
       "+test=masked_low +seed=9",
-      "+test=rises +seed=10",
+      "+test=rises +seed=10 +then=reset_latency",
       "+test=extremes +seed=11",
       "+test=reset_pass +seed=12"
     ]
