@@ -341,6 +341,89 @@ reset (2 more), and the other domain's copy (3 ``fabric_clk`` edges, 7.5 ns),
 with margin for the copy to be held long enough to clear the far half of the
 handshake.
 
+Reset and acknowledge order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read that is outstanding when the core resets must end with ERROR, so the
+fabric side must see ``core_ready`` fall no later than the acknowledge toggle
+that the core reset forces. The forced toggle comes two ``core_clk`` edges
+after the registered reset falls:
+
+- at edge 0, ``rst_n_reg`` falls, which takes ``handshake_rst_n`` low in
+  ``attn_core_regs`` and starts the fall toward
+  ``u_ahb_regs.u_core_reset_sync.stage1_reg``,
+- at edge 1, ``u_core_regs.toggle_rst_n_reg`` takes the low
+  ``handshake_rst_n``, and no acknowledge can toggle, because ``acknowledge``
+  is qualified by ``handshake_rst_n``,
+- at edge 2, ``u_core_regs.ack_toggle_reg`` is reset to 0, and this fall
+  travels to ``u_ahb_regs.u_ack_sync.stage1_reg``.
+
+Both first stages are clocked by ``fabric_clk`` and are followed by a second
+stage, so the order holds when every ``fabric_clk`` edge that could take the
+toggle's fall also takes the reset's fall. With clock arrivals measured from
+the ``core_clk`` source, the condition is::
+
+   L(rst_n_reg) + d(reset) + aperture < 2T + L(ack_toggle_reg) + d(acknowledge)
+
+where L is a register's leaf latency (late on the left, early on the right),
+d(reset) is the longest falling path from ``rst_n_reg`` to the reset
+synchronizer's first stage and d(acknowledge) the shortest falling path from
+``ack_toggle_reg`` to the acknowledge synchronizer's first stage. The aperture
+is the setup time of the reset's first stage, the hold time of the
+acknowledge's first stage and the ``fabric_clk`` skew between the two (the
+toggle's leaf late, the reset's leaf early). The condition is checked with
+d(acknowledge) = 0, so no minimum delay is needed on the acknowledge path.
+
+We measured the terms on A0's routed top (final netlist and SPEF, the
+partition's Liberty view, the ``func`` constraints with their 5% OCV derates)
+with ``scripts/reset_ack_order.tcl``, one corner a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - SS (ps)
+     - FF (ps)
+   * - T
+     - 1071.8
+     - 1071.8
+   * - L(``rst_n_reg``), late
+     - 336.0
+     - 206.0
+   * - d(reset), falling, longest
+     - 420.7
+     - 213.5
+   * - setup of the reset's first stage
+     - 16.7
+     - 10.1
+   * - hold of the acknowledge's first stage
+     - 18.1
+     - 11.1
+   * - ``fabric_clk`` skew of the two first stages
+     - 14.9
+     - 7.8
+   * - L(``ack_toggle_reg``), early
+     - 298.1
+     - 183.5
+   * - d(acknowledge), falling, shortest
+     - 118.0
+     - 56.3
+   * - Margin with d(acknowledge) = 0
+     - 1635.2
+     - 1878.5
+   * - Margin with the reset path at the SDC bound
+     - 1000.9
+     - 1030.3
+
+The constraints bound the reset path with ``set_max_delay`` of one
+``core_clk`` period, clock latency ignored, and free it of hold. That bound
+holds d(reset) plus the setup time within T, which leaves a margin of T less
+the launch skew of the two core leaves (37.9 ps at SS), the hold time and the
+``fabric_clk`` skew, about one period at both corners. The bound alone
+therefore keeps the order, and the hold exception is safe because the
+condition needs no minimum delay. A0 meets the condition, and A1 keeps the
+same bound with no added constraint.
+
 Modes and test
 --------------
 

@@ -188,6 +188,39 @@ proc set_false_path {args} {
   sdc_set_false_path {*}$args
 }
 
+# MEAN CLOCK ARRIVAL
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off and the hand-off SDC take it with every partition
+# copy and SRAM a macro. Read flat, the SDC helper would average over the
+# copies' registers too, whose deeper tree moves the mean and every port
+# slack by about 12 ps. The helper asks sta::all_registers from its own
+# namespace, so a command of that name there answers without them, and a
+# helper that no longer asks it there fails the session.
+set sink_macros {}
+set mean_arrival_queries 0
+foreach level $levels {
+  lappend sink_macros {*}$level_macros($level)
+}
+if {[llength $copy_names] > 0} {
+  namespace eval ::clock_arrival::sta {}
+  proc ::clock_arrival::sta::all_registers {args} {
+    global copy_names sink_macros mean_arrival_queries
+    incr mean_arrival_queries
+    set kept {}
+    foreach pin [::sta::all_registers {*}$args] {
+      set instance [$pin instance]
+      if {[lindex [split [get_full_name $instance] /] 0] in $copy_names} {
+        continue
+      }
+      if {[[$instance cell] name] in $sink_macros} {
+        continue
+      }
+      lappend kept $pin
+    }
+    return $kept
+  }
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 sta::redirect_string_begin
@@ -204,6 +237,9 @@ if {$status} {
 }
 if {[regexp -line {^(Warning|Error).*$} $messages message]} {
   error $message
+}
+if {[llength $copy_names] > 0 && [llength [info commands ::clock_arrival::measure]] > 0 && $mean_arrival_queries == 0} {
+  error "the SDC's mean clock arrival was taken without the top's own register list"
 }
 
 # The partition's own SDC is not read here, so its SRAMs get the same 10%
