@@ -284,7 +284,8 @@ project-checks:
 	done
 
 # CI
-# Model tests, sign-off's function checks at both levels, the partition
+# Model tests, sign-off's function checks at both levels and stepping A1's
+# bench on its RTL with A0's erratum shown on A0's, the partition
 # through global placement with its constraint checks, the early sign-off of
 # both levels and the project's quick checks. The last line counts the steps.
 CI_JOBS ?= 6
@@ -299,6 +300,9 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run signoff/attn_head.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/attn_head_function
 	$(SIGNOFF) run signoff/attn_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/attn_engine_function
+	$(MAKE) $(A1_SOURCES)
+	$(SIGNOFF) run signoff/attn_engine_a1.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/attn_engine_a1_function
+	$(MAKE) a1-erratum
 
 ci-place: $(HEAD)/global_place.odb $(SDC_DIR)/attn_head_shift.sdc
 	$(call stage,attn_head,check_func,place,STEP=check MODE=func)
@@ -614,8 +618,11 @@ $(A1)/start.log: $(ENGINE)/final.odb $(ENGINE)/final.gds eco/a0_top.md5 scripts/
 $(A1)/patched.odb $(A1)/changed_nets.txt $(A1)/spares.rpt &: $(A1)/start.log flow/a1_spares.tcl
 	START=$(ENGINE)/final.odb OUT_DIR=$(A1) $(OPENROAD) -exit -no_init -no_splash -log $(A1)/a1_spares.log flow/a1_spares.tcl
 
-$(A1)/routed.odb: $(A1)/patched.odb $(A1)/changed_nets.txt flow/a1_route.tcl $(HEAD_VIEWS)
-	$(call stage,attn_engine_a1,a1_route,a1_route)
+$(A1)/routed.odb: $(A1)/patched.odb $(A1)/changed_nets.txt flow/a1_route.py flow/a1_compare.py flow/a1_drc.tcl \
+		flow/libs.tcl flow/attn_engine.tcl $(HEAD)/attn_head.lef
+	A1_PATCHED=$(A1)/patched.odb A1_NETS=$(A1)/changed_nets.txt A1_OUT=$@ A1_PARTITION_LEF=$(HEAD)/attn_head.lef \
+		A1_THREADS=$(THREADS) $(OPENROAD) -python -no_splash -exit -threads $(THREADS) flow/a1_route.py > $(A1)/a1_route.log
+	tail -n 1 $(A1)/a1_route.log
 
 $(A1)/final.odb $(A1)/final.def $(A1)/final.v $(A1)/final.spef &: $(A1)/routed.odb flow/a1_finish.tcl
 	$(call stage,attn_engine_a1,a1_finish,a1_finish)
@@ -645,6 +652,13 @@ checks-negative-a1:
 # Scan shift through the stepping's chains, with the partitions, and flat
 # timing of the stepping in both modes at SS and FF.
 a1-check:
+	mkdir -p build/checks
+	! A1_PATCHED=$(A1)/patched.odb A1_NETS=tests/cases/a1_route_missing_net.txt A1_OUT=build/checks/a1_missing/routed.odb \
+		A1_PARTITION_LEF=$(HEAD)/attn_head.lef $(OPENROAD) -python -no_splash -exit flow/a1_route.py > build/checks/a1_route_missing.log
+	grep -q "^a1_route: FAILED: 1 unrouted nets are not in tests/cases/a1_route_missing_net.txt: rst_n$$" build/checks/a1_route_missing.log
+	! A1_PATCHED=$(A1)/patched.odb A1_OUT=$(A1)/routed.odb A1_NETS=tests/cases/a1_route_extra_net.txt \
+		A1_REROUTED=build/checks/a1_extra_rerouted.txt $(OPENROAD) -python -no_splash -exit flow/a1_compare.py > build/checks/a1_compare_extra.log
+	grep -q "^a1_compare: FAILED" build/checks/a1_compare_extra.log
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(A1)/final.odb --partition attn_head=$(HEAD)/final.odb --work build/checks/scan_a1
 	status=0; for mode in func shift; do for corner in ss ff; do \
 	  FLAT_TOP=attn_engine_a1 MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl \
