@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/attn_engine_func.sdc"
+      "constraints/attn_engine_a1_func.sdc"
     ]
   },
   "goal": {
