@@ -635,7 +635,13 @@ $(A1)/final.gds: $(A1)/final.def flow/stream.py $(HEAD)/final.gds $(HEAD)/attn_h
 
 a1-final: $(A1)/synth.v $(A1)/final.gds $(A1)/reports/final_func_ss_ff.rpt $(A1)/reports/final_shift_ss_ff.rpt \
 	$(A1)/reports/final_func_tt.rpt
-a1-image: $(A1)/layout.png
+a1-image: $(A1)/layout.png $(A1)/change.png
+
+# The stepping's change: the spare cells used and the changed nets' wires.
+$(A1)/change.png: $(A1)/final.odb $(A1)/changed_nets.txt $(A1)/spares.rpt scripts/a1_image.py scripts/layout_image.py
+	$(OPENROAD) -python -exit -no_splash scripts/a1_image.py $(A1)/final.odb $(A1)/changed_nets.txt $(A1)/spares.rpt $@ \
+		> $(A1)/change_image.log
+	tail -n 1 $(A1)/change_image.log
 
 checks-negative: checks-negative-a1
 

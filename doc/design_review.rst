@@ -481,3 +481,140 @@ the release 1.1 build, from a clean checkout, and ``release11`` and
        channel repeaters included) and spare channel, run ``release11c``:
        the channel clusters pass; the top's reach fails on one repeater in
        the spine (26.6 um), see ``runs/release11c.rst``.
+
+Release 1.1 reading and stepping A1
+-----------------------------------
+
+R-6 to R-9 come from a reading of release 1.1 as landed, and F-1 to F-4
+from a reading of the RTL against the interface note for functional faults.
+AR-1 to AR-5 come from a reading of the requirements and of the plan for
+stepping A1 (a metal-only fix of ``STATUS`` after reset on A0's final top
+database) with A0's hand-off netlist. Runs named here are recorded in
+``runs/``; ``a1`` is the stepping's own record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-6
+     - S
+     - The README named releases by tags and told the reader to check one
+       out, but the repository as delivered carries no tags.
+     - Every document names a release by its commit.
+     - A clean clone in which each named commit was checked out; the
+       README's release section.
+   * - R-7
+     - m
+     - The I/O ECO revision's flat timing read +10.3 ps setup at SS on
+       ``u_stream_in.g_entry[1].u_gate.u_icg/ENA`` against sign-off's
+       +20.0 ps.
+     - The path was the same in both but for the input delay's reference
+       pin: read flat, the SDC's mean clock arrival also averaged the four
+       partition copies' registers, whose deeper tree moved it by about
+       12 ps. Flat timing now takes the mean at the top's own registers, as
+       sign-off and the hand-off SDC do (``scripts/timing_session.tcl``).
+     - Flat timing of the ECO revision at SS: +20.0 ps, equal to sign-off
+       (``runs/a1.rst``).
+   * - R-8
+     - S
+     - Main's global-route stage had changed after release 1.1, so
+       ``make signoff`` no longer rebuilt A0's base.
+     - The change left the base flow; ``eco/a0_top.md5`` fingerprints A0's
+       top (md5 of ``final.odb``, and of ``final.gds`` with its header
+       dates zeroed), and the A1 target stops when its start differs.
+     - The rebuilt top equal by md5 to run ``release11c``'s
+       (``runs/a1.rst``); ``checks-negative-a1`` on a wrong fingerprint.
+   * - R-9
+     - m
+     - The top's hold at FF was +2.5 ps after 341 normalizer endpoints came
+       out of detailed routing under the ECO stage's margin.
+     - Traced: the tree stage's fix of R-4 moved ``head_rst_n[0]_reg``'s
+       tap off ``clknet_leaf_0_core_clk``, which also feeds the clock gates
+       of ``g_hold[8..11]``. With that leaf lighter, global routing's
+       estimate put the capture clock only 58.8 ps late (63.9 ps in the
+       candidate), hold repair added about 100 fewer delay cells, and the
+       routed skew (59.2 ps) then left those paths about 11 ps shorter.
+       A1 routes its changed nets with every other net held.
+     - A1's sign-off hold at FF in both modes (``runs/a1.rst``).
+   * - F-1
+     - S
+     - ``init_busy`` reset to 0 and followed the clear a core cycle after
+       the reset, while ``CORE_RESET`` and ``INIT_BUSY`` crossed by separate
+       synchronizers, so ``STATUS`` could read 0x0 for one fabric cycle
+       during the clear (about 43% of resets), and after the bus reset bits
+       1 and 2 read 0 for two cycles.
+     - Stepping A1 (``eco/a1_rtl.patch``): ``init_busy`` resets to 1,
+       ``STATUS`` bit 1 is qualified by ``core_ready``, and the status
+       synchronizers have no reset. A0's erratum and its workaround are in
+       the interface note.
+     - ``a1-erratum``: the A1 testbench's ``status_reset`` and
+       ``status_bus_reset`` fail on A0's RTL (108 of 250 release phases)
+       and pass on A1's; sign-off's ``bench`` and ``gatesim`` on A1's RTL
+       and netlist; A1's ``equiv`` and ``frozen``.
+   * - F-2
+     - m
+     - The fabric side must see ``core_ready`` fall no later than the
+       acknowledge toggle that a core reset forces, and the constraints
+       bound the reset path only with clock latency ignored.
+     - The two-edge condition with clock latencies in the specification,
+       measured on A0's routed top by ``scripts/reset_ack_order.tcl``:
+       1,635 ps of margin at SS and 1,879 ps at FF, so no constraint is
+       added.
+     - ``reset_ack`` in ``make project-checks``, seen failing on
+       ``tests/cases/reset_ack_slow_reset.sdc``.
+   * - F-3
+     - m
+     - The interface note gave the core reset's latency as 2 to 3 edges
+       and said a scale write was used from the next chunk whose first pass
+       started after it.
+     - The note gives the latency of each reset copy (3 or 4 edges at the
+       stream ports and the core, 4 or 5 in the partitions) and the edge at
+       which the sequencer copies the scales.
+     - The A1 testbench's ``reset_latency`` case at the stream ports. The
+       scale-write edge and the partitions' latency are internal, so no
+       test of the testbench reaches them.
+   * - F-4
+     - m
+     - A read of ``DROP_COUNT`` followed by a clearing write loses the drops
+       that land between the two accesses.
+     - Stated in the interface note; no change.
+     - None (documentation).
+   * - AR-1
+     - S
+     - The synchronizer flops have only a QN output, so moving D off the
+       reset gate would invert bits 1 and 2.
+     - Each reset gate stays in the path, its reset input tied to the
+       nearest cluster's tie cell (``flow/a1_spares.tcl``).
+     - A1's ``equiv``, and the A1 testbench on A1's netlist.
+   * - AR-2
+     - S
+     - An incremental route moves neighbouring nets and clock trunks, which
+       a metal-only stepping cannot repair.
+     - The changed nets are routed alone with every other net held as
+       special wiring and spliced in (``flow/a1_route.py``), which checks
+       that no other net's wire changed.
+     - A1's ``frozen`` (``nets_rerouted`` against the script's list) and
+       hold at FF.
+   * - AR-3
+     - m
+     - A one-cycle premise for the reset and acknowledge order would call
+       for a minimum delay that the SDC's hold exception overrides, and
+       ignoring clock latency hides the leaf skew.
+     - The condition over two edges with clock latencies.
+     - As F-2.
+   * - AR-4
+     - S
+     - Nothing tied A1's start database to the released A0.
+     - As R-8.
+     - As R-8.
+   * - AR-5
+     - m
+     - The four-state reset check required A0's ``ID``.
+     - The check reads the stepping's ``ID`` from the RTL it simulates, and
+       runs on A1's RTL too.
+     - ``xprop_reset`` in ``make project-checks``.

@@ -25,6 +25,11 @@ Revisions
      - A0
      - north
      - 40%, 40%
+   * - Stepping A1
+     - ``attn_engine_a1``
+     - A1
+     - north
+     - 40%, 40%
    * - I/O ECO
      - ``attn_engine_eco``
      - a later stepping, with A0's function
@@ -39,6 +44,13 @@ GDS, LEF and Liberty), the die and every clock tree are frozen, and the ECO
 revision is proved equivalent to the unchanged RTL. Its netlist, LEF and
 Liberty therefore describe the same module, ``attn_engine``, and the level
 name appears only in the file names.
+
+Stepping A1 (``attn_engine_a1``) is a metal-only change of A0's final
+top database that fixes ``STATUS`` after reset with spare cells. Every cell,
+fill included, keeps its master and place, and the ports, pins, outline,
+clock trees, the partitions and M8 and M9 are A0's. Only the connections of
+17 nets and their wires change, so A1's LEF and pin table equal A0's and
+its Liberty and SDC differ from A0's only where the changed logic is timed.
 
 For the same reason the ECO revision has A0's function, its ``ID``
 (0x4154_0100) and A0's erratum of ``STATUS`` after reset, and the SoC's
@@ -534,6 +546,30 @@ Every spare input is tied to its cluster's ``TIEHIx1`` or ``TIELOx1``, every
 output is open, and the spare flops are on no scan chain, with their clock
 tied low. They appear in the netlists and the GDS, not in the scan chain
 lists. The ECO revision keeps the base's spares unchanged.
+
+Stepping A1 uses four spare cells and two tie cells of the top, in the
+two clusters beside the AHB registers. ``build/attn_engine_a1/spares.rpt``
+(written by ``flow/a1_spares.tcl``) lists every connection. Every other
+cluster of the top and every partition cluster is left whole, so 232 of
+the top's 236 spare cells remain for later steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Used by A1
+     - Left
+   * - ``spare_3``
+     - 130.9, 108.7
+     - NAND2 (``init_busy``'s reset value), and its TIEHI and TIELO for
+       the synchronizers' reset gates
+     - 9 of 10: both inverters, both buffers, NOR2, AOI22, OAI22, AO22,
+       the flop
+   * - ``spare_4``
+     - 154.7, 108.9
+     - NAND2 and an inverter (``STATUS`` bit 1), AO22 (``ID`` bit 0)
+     - 7 of 10: one inverter, both buffers, NOR2, AOI22, OAI22, the flop
 
 Timing, power and IR drop
 -------------------------

@@ -163,4 +163,5 @@ def main():
     print("wrote %s, %d x %d pixels" % (image_path, width, height))
 
 
-main()
+if __name__ == "__main__":
+    main()
