@@ -13,6 +13,20 @@ attn_engine,setup_slack_ns,0.020028
 attn_engine,synth_cells,14577
 attn_engine,timed_endpoints,22389
 attn_engine,wire_length_um,297259
+attn_engine_a1,bench_chunk_cycles,4247
+attn_engine_a1,cell_area_um2,3065.9
+attn_engine_a1,core_area_um2,73360.5
+attn_engine_a1,die_area_um2,75729.2
+attn_engine_a1,excepted_endpoints,1146
+attn_engine_a1,exceptions,31
+attn_engine_a1,hold_slack_ns,0.002524
+attn_engine_a1,max_delays_ns,8.8404
+attn_engine_a1,period_ns,1.0718
+attn_engine_a1,power_mw,141.404
+attn_engine_a1,setup_slack_ns,0.020023
+attn_engine_a1,synth_cells,14331
+attn_engine_a1,timed_endpoints,22389
+attn_engine_a1,wire_length_um,297385
 attn_engine_eco,bench_chunk_cycles,4247
 attn_engine_eco,cell_area_um2,3065.94
 attn_engine_eco,core_area_um2,73360.5
