@@ -201,7 +201,8 @@ build/%/layout.png: build/%/final.odb scripts/layout_image.py
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, signed off partition first, and then the
-# project's own checks run. Set PROJECT_CHECKS to choose among them.
+# project's own checks run, each of them even after another has failed. Set
+# PROJECT_CHECKS to choose among them.
 PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing clocks reset_ack
 check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)/final.odb && \
 	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb
@@ -269,7 +270,7 @@ signoff: final
 	$(MAKE) leakage-report
 
 project-checks:
-	@set -e; for check in $(PROJECT_CHECKS); do \
+	@status=0; for check in $(PROJECT_CHECKS); do \
 	  case $$check in \
 	    floorplan) script=$(script_floorplan); command='$(check_floorplan)';; \
 	    scan_shift) script=$(script_scan_shift); command='$(check_scan_shift)';; \
@@ -277,11 +278,12 @@ project-checks:
 	    flat_timing) script=$(script_flat_timing); command='$(check_flat_timing)';; \
 	    clocks) script=$(script_clocks); command='$(check_clocks)';; \
 	    reset_ack) script=$(script_reset_ack); command='$(check_reset_ack)';; \
-	    *) echo "unknown check $$check"; exit 1;; \
+	    *) echo "check $$check: FAIL, no such check"; status=1; continue;; \
 	  esac; \
-	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing"; exit 1; fi; \
-	  echo "check $$check: $$command"; sh -c "$$command"; \
-	done
+	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing"; status=1; continue; fi; \
+	  echo "check $$check: $$command"; \
+	  if sh -c "$$command"; then echo "check $$check: PASS"; else echo "check $$check: FAIL"; status=1; fi; \
+	done; exit $$status
 
 # CI
 # Model tests, sign-off's function checks at both levels and stepping A1's

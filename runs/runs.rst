@@ -134,3 +134,21 @@ Runs that decided something have a record of their own beside this table.
      - 0 at the partition; the top's as in ``route6``, with straight guides
      - 0 router, 0 deck
      - 4,996 (35,320 placed cells); 3,066 own cells (19,974 placed cells)
+   * - ``a1``
+     - attn_engine_a1
+     - stepping A1 on A0's final database: spare-cell mapping, 17 nets routed alone in two rounds, finish, GDS, sign-off without the hand-off views (see ``runs/a1.rst``)
+     - +20.0 (sign-off, SS, extracted)
+     - 0
+     - +2.5 (sign-off, FF, extracted, both modes)
+     - no global route of the design; 0 router violations on the 17 nets
+     - 0 router, 0 deck
+     - 3,066 own cells (19,974 placed cells), none added, moved or resized
+   * - ``release12``
+     - attn_head, attn_engine, attn_engine_eco, attn_engine_a1
+     - the base rebuilt from a clean checkout of b08c998, equal by md5 to ``release11c``; A1, hand-off views and sign-off with ``--release`` (see ``runs/release12.rst``)
+     - +20.1, +20.0, +20.0, +20.0 (sign-off, SS, extracted)
+     - 0
+     - +19.5, +2.5, +1.7, +2.5 (sign-off, FF, extracted)
+     - as ``release11c``
+     - 0 router, 0 deck
+     - as ``release11c``; A1 as ``a1``
