@@ -211,13 +211,19 @@ check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.
 check_xprop_reset = $(PYTHON) scripts/xprop_reset.py && $(MAKE) $(A1_SOURCES) && \
 	$(PYTHON) scripts/xprop_reset.py --design designs/attn_engine_a1.json --work build/checks/xprop_a1
 # Flat timing and the clock report read the routed levels, which CI does
-# not build, so each is seen failing on its bad input here, before its runs.
+# not build, so each is seen failing on its bad inputs here, before its runs:
+# an unbounded reset path, and port budgets set without the mean-arrival
+# procedure, which flat timing must be seen to hand the top's registers.
 # Every mode, corner and level runs before the check fails.
 negative_flat_timing = mkdir -p build/checks/flat_unbounded && \
 	patch -s -o - constraints/attn_engine_func.sdc tests/cases/flat_timing_unbounded_reset.patch > build/checks/flat_unbounded/attn_engine_func.sdc && \
 	! SDC_DIR=build/checks/flat_unbounded MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_unbounded.log && \
 	grep -q "^unconstrained endpoints: 1 " build/checks/flat_unbounded.log && \
-	grep -q "^  u_core_reset_sync.stage1_reg/D$$" build/checks/flat_unbounded.log
+	grep -q "^  u_core_reset_sync.stage1_reg/D$$" build/checks/flat_unbounded.log && \
+	mkdir -p build/checks/flat_no_mean && \
+	sed -f tests/cases/flat_timing_no_mean.sed constraints/attn_engine_func.sdc > build/checks/flat_no_mean/attn_engine_func.sdc && \
+	! SDC_DIR=build/checks/flat_no_mean MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_no_mean.log && \
+	grep -q "^flat timing func ss: FAIL (the SDC.s mean clock arrival was taken without the top.s own register list)$$" build/checks/flat_no_mean.log
 check_flat_timing = $(negative_flat_timing) || exit 1; status=0; \
 	for mode in func shift; do for corner in ss ff; do \
 	MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$${mode}_$$corner.log || status=1; \

@@ -166,10 +166,11 @@ heads, and its four rows go to output rows ``4p + h``.
   run back to back.
 - A pass starts only when four rows of the output buffer are free for its
   results, counting rows that are reserved and not yet sent.
-- ``SCORE_SCALE`` and ``OUT_SCALE`` are copied at a chunk's first pass. The
-  score scale goes to the partitions with each ``seq_start``, and the output
-  scale travels with the chunk's rows to the normalizer (second review,
-  case 5).
+- ``SCORE_SCALE`` and ``OUT_SCALE`` are copied at the edge that ends the
+  cycle in which a chunk's first pass commits, 3 cycles before that pass's
+  ``seq_start``. The score scale goes to the partitions with each
+  ``seq_start``, and the output scale travels with the chunk's rows to the
+  normalizer (second review, case 5).
 
 The throughput figure ``chunk_cycles`` is the largest interval, in ``core_clk``
 cycles, between the last output beats of consecutive chunks in the sustained
