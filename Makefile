@@ -670,9 +670,11 @@ a1-check:
 	! A1_PATCHED=$(A1)/patched.odb A1_NETS=tests/cases/a1_route_missing_net.txt A1_OUT=build/checks/a1_missing/routed.odb \
 		A1_PARTITION_LEF=$(HEAD)/attn_head.lef $(OPENROAD) -python -no_splash -exit flow/a1_route.py > build/checks/a1_route_missing.log
 	grep -q "^a1_route: FAILED: 1 unrouted nets are not in tests/cases/a1_route_missing_net.txt: rst_n$$" build/checks/a1_route_missing.log
+	# Against the patched database, a net that the patch left with one pin
+	# reads as unchanged, so the list of this bad input leaves it out.
 	! A1_PATCHED=$(A1)/patched.odb A1_OUT=$(A1)/routed.odb A1_NETS=tests/cases/a1_route_extra_net.txt \
 		A1_REROUTED=build/checks/a1_extra_rerouted.txt $(OPENROAD) -python -no_splash -exit flow/a1_compare.py > build/checks/a1_compare_extra.log
-	grep -q "^a1_compare: FAILED" build/checks/a1_compare_extra.log
+	grep -q "^  rerouted nets differ from the list: not listed \[\], listed but unchanged \[.spare_5_low.\]$$" build/checks/a1_compare_extra.log
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(A1)/final.odb --partition attn_head=$(HEAD)/final.odb --work build/checks/scan_a1
 	status=0; for mode in func shift; do for corner in ss ff; do \
 	  FLAT_TOP=attn_engine_a1 MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl \

@@ -65,7 +65,7 @@ after the other::
      - +763.8 ps
      - 30.58 mW
      - 0.41%
-     - 23.2 ps
+     - 16.2 ps (23.2 ps is the shift-mode figure, first given here by mistake)
    * - ``attn_engine``
      - +20.0 ps
      - +2.5 ps
