@@ -638,6 +638,16 @@ views with a 10% derate, so they are estimates.
      - at most 2.2%
      - 1.62% (the worse rail)
      - the same run
+   * - ``attn_engine_a1``
+     - Setup WNS at SS, hold WNS at FF (func); shift setup at SS
+     - at least 0 ps
+     - +20.0 ps, +2.5 ps; +22.3 ps
+     - ``signoff run signoff/attn_engine_a1.toml --release`` on run ``release12``
+   * - ``attn_engine_a1``
+     - Power on the workload; static IR drop
+     - none; at most 2.2%
+     - 141.40 mW; 1.62% (the worse rail)
+     - the same run
 
 Not covered and open items
 --------------------------
@@ -645,13 +655,14 @@ Not covered and open items
 - GDS and SPEF are not committed (7 and 14 MB each gzipped for the
   partition alone); ``make handoff`` rebuilds them into ``build/handoff``.
 - The databases whose figures this note gives were built by ``make
-  signoff`` from a clean checkout in one run (``release11c``). For release
-  1.0, a second clean build (run ``release1``) gave every level's databases
-  byte for byte equal; no such second build was made for release 1.1. The
-  partition's databases of release 1.1 up to its ECO stage equal those of
-  the earlier 1.1 candidate by md5.
+  signoff`` from a clean checkout in one run (``release11c``). A second
+  clean build of the same flow (run ``release12``) gave every database of
+  the partition, the top and the I/O ECO revision equal by md5, and
+  stepping A1 was built on it. For release 1.0, a second clean build (run
+  ``release1``) gave every level's databases byte for byte equal.
 - The top's floorplan check fails its spare reach: one repeater stands
-  26.6 um from the nearest cluster, against 25 um.
+  26.6 um from the nearest cluster, against 25 um. It is part of A0's
+  masks, which stepping A1 keeps.
 - The Liberty views have no internal or switching power tables, only the
   leakage. Their ``area`` is the standard-cell area, not the outline, which is
   in the LEF.

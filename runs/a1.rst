@@ -1,5 +1,5 @@
 a1: stepping A1, a metal-only fix of STATUS after reset
-======================================================
+=======================================================
 
 Stepping A1 is the patch ``eco/a1_rtl.patch`` mapped onto spare cells of
 A0's final top database: ``init_busy`` resets to 1, ``STATUS`` bit 1 is

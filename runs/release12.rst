@@ -104,3 +104,39 @@ Each level's ``record`` check compares with ``runs/signoff.csv``: A0, the
 partition and the I/O ECO revision with their rows from run ``release11c``,
 A1 with its row from a ``--record`` run of these databases, made before the
 release runs (SIGNOFF PASS, 31 checks).
+
+The project's own checks
+------------------------
+
+In the recipe, after the sign-off runs:
+
+- ``make a1-erratum``: the A1 testbench's new tests fail on A0's RTL with
+  the erratum's lines (``A0 ERRATUM PASS``).
+- ``make handoff-check``: the hand-off views of all four levels, timed
+  alone in ``sta``, give sign-off's WNS and output-port slacks within
+  0.05 ps (A1's largest difference, shift-mode output port at SS), after
+  the checks' bad inputs.
+- ``make eco-check``: the I/O ECO revision's instance budget (5 of at most
+  1,997), budgets, east pins and order pass; its flat timing passes in both
+  modes at SS and FF, now at +20.0 ps of setup at SS (design review R-7).
+- ``make a1-check``: the routing script's two bad inputs fail as they
+  should, scan shift passes through A1's 21 chains with the partitions
+  (21,389 flops), and A1's flat timing passes (func +20.0 ps setup at SS
+  and +2.5 ps hold at FF, shift +22.3 ps and +2.5 ps).
+- ``make project-checks``: scan shift, the reset check on A0's and A1's
+  RTL, flat timing (func +20.0 / +2.5 ps, shift +22.5 / +2.5 ps), the
+  clock report and the reset and acknowledge order pass. The floorplan
+  check fails at the top, as in release 1.1, on the spare reach of A0::
+
+      spare reach   farthest logic cell wire6431 at 26.6 um from a cluster (limit 25 um, center to center)  FAIL
+
+Since ``project-checks`` failed, the recipe stopped before
+``make leakage-report``, which was run next by hand on the same databases
+together with ``make a1-check`` again at commit ad8cd5c, whose bad input
+for the routing comparison names only the extra net (the recipe's run had
+grepped only for the failure).
+
+``make leakage-report``: standard-cell leakage of the partition 0.0161 mW
+at TT and 0.1605 mW at SS, of the top 0.0113 mW and 0.1108 mW, the figures
+of run ``release11c`` (``leakage report attn_head: PASS``,
+``leakage report attn_engine: PASS``).

@@ -92,6 +92,15 @@ with an empty pending list, and A1's `frozen` check shows a metal-only
 change of A0. One of the project's own checks fails at the top, as in
 release 1.1 (spare reach, below).
 
+Own checks in run `release12`: A0's erratum on the A1 testbench, the
+hand-off views of all four levels (within 0.05 ps of sign-off), the I/O
+ECO revision's and A1's own checks, scan shift, the reset check on A0's
+and A1's RTL, flat timing, the clock report, the reset and acknowledge
+order and the leakage report pass; the floorplan check fails on the top's
+spare reach. CI: `.ci/run` with an empty HOME printed `ci: 5 passed,
+0 failed` in a clean clone of commit ad8cd5c (755 s); later commits change
+only records and documents.
+
 Closed in this release:
 
 - A0 rebuilds exactly: the global-route change made after release 1.1
@@ -160,10 +169,11 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.2 is the flow, constraints and configurations of commit
-c2382ef with the records that follow it; its databases are those of run
-`release12` (`runs/release12.rst`), the base of which equals release 1.1's
-by md5. `signoff run --release`, in the recipe of that run:
+Release 1.2 is the commit that adds this section: the flow, constraints
+and configurations of commit ad8cd5c, whose files that the stages read are
+those of run `release12` (`runs/release12.rst`), with the records after
+it. Its base equals release 1.1's by md5. `signoff run --release`, in the
+recipe of that run:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
 |---|---|---|---|---|---|
