@@ -169,10 +169,9 @@ Open and weak points, with their records:
 
 ## Release
 
-Release 1.2 is the commit that adds this section: the flow, constraints
-and configurations of commit ad8cd5c, whose files that the stages read are
-those of run `release12` (`runs/release12.rst`), with the records after
-it. Its base equals release 1.1's by md5. `signoff run --release`, in the
+Release 1.2 is commit 2b7d316: the flow, constraints and configurations
+of commit ad8cd5c, whose files that the stages read are those of run
+`release12` (`runs/release12.rst`), with the records after it. Its base equals release 1.1's by md5. `signoff run --release`, in the
 recipe of that run:
 
 | Level | Verdict | Setup, SS | Hold, FF | Power | Record |
@@ -196,7 +195,8 @@ Release 1.0 is commit c81d737: the flow and configuration of commit
 Its figures and `--release` runs are in `runs/release1.rst`.
 
 The repository carries no tags, so each release is named and checked out by
-its commit (`git checkout f1ca861` for release 1.1).
+its commit (`git checkout 2b7d316` for release 1.2, `git checkout f1ca861`
+for release 1.1).
 
 ## Building
 
