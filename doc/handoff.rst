@@ -354,8 +354,8 @@ Liberty view gives as the clock tree path of ``core_clk`` and ``fabric_clk``.
      - Minimum low time
    * - ``core_rst_n``
      - Asynchronous, active low. Both edges pass a two-flop synchronizer.
-     - 20 ns with both clocks running (19 ``core_clk`` and 8 ``fabric_clk``
-       cycles)
+     - 20 ns with both clocks running (18.7 ``core_clk`` and 8
+       ``fabric_clk`` cycles)
    * - ``ahb_hresetn``
      - The bus HRESETn, asserted and released synchronously to
        ``fabric_clk``

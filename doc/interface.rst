@@ -89,6 +89,9 @@ and ``s_axis_tready`` both high. The engine deasserts ``s_axis_tready`` while:
 - a K or V beat arrives before the last pass of the previous chunk has
   finished reading the rings.
 
+In the last two cases the port first takes up to two beats into its input
+registers and holds them.
+
 A malformed chunk is dropped and the engine resynchronizes at the next chunk:
 
 - TLAST on beat ``i < 191``: the chunk is dropped, nothing of it is computed,
@@ -143,7 +146,8 @@ access.
      - ``STATUS``
      - RO
      - fabric
-     - 0x0000_0001
+     - 0x0000_0001 while the core is in reset. A bus reset alone leaves
+       bit 0 showing the core's state.
      - bit 0 ``CORE_RESET``: the core is in reset or its reset has not yet
        been seen released. bit 1 ``INIT_BUSY``: the bias table is being
        cleared (on A1, only once bit 0 is clear). bit 2 ``CHUNK_ACTIVE``: a
@@ -168,9 +172,14 @@ access.
      - RO, write clears
      - core
      - 0
-     - bits 15:0, dropped chunks, saturating at 0xFFFF. Any write sets it
-       to 0, so a read followed by a clearing write loses the drops that
-       land between the two accesses.
+     - bits 15:0, dropped chunks, saturating at 0xFFFF. A chunk is dropped
+       in the cycle after the beat that ends it leaves the input registers:
+       the beat with an early TLAST, or beat 191 without TLAST, before the
+       discard that follows. That can be several hundred ``core_clk`` cycles
+       after the beat's transfer, while it waits for its query row or for
+       the rings. The count includes the drop from the next cycle. Any write
+       sets it to 0, so a read followed by a clearing write loses the drops
+       that land between the two accesses.
    * - 0x014
      - ``CHUNK_COUNT``
      - RO
@@ -203,9 +212,9 @@ Bus timing
   must keep ``ahb_hwdata`` stable for the whole data phase, as AHB-Lite
   requires.
 - Errors found at the address phase (size, alignment, offset, a write to a
-  read-only register, the core in reset) are answered by the fabric side and
-  never reach the core. Only the ``BIAS`` busy cases are decided in
-  ``core_clk``.
+  read-only register, the core in reset) are answered by the fabric side with
+  no wait state before the two-cycle response, and never reach the core. Only
+  the ``BIAS`` busy cases are decided in ``core_clk``.
 - ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
   ``ahb_hresp`` high, then both high.
 
@@ -249,6 +258,7 @@ Requests that meet
        rows through the normalizer, so the rows of one chunk never mix two
        settings.
    * - ``DROP_COUNT`` written in the cycle in which a chunk is dropped
+       (``DROP_COUNT`` row above)
      - The write wins and the count reads 0.
    * - Q beat against a query row not yet loaded by the chunk being computed
      - The beat stalls until the row is loaded.
@@ -274,8 +284,8 @@ Resets
      - Clears
      - Leaves
    * - ``core_rst_n``
-     - 20 ns with both clocks running (19 ``core_clk`` and 8 ``fabric_clk``
-       cycles)
+     - 20 ns with both clocks running (18.7 ``core_clk`` and 8
+       ``fabric_clk`` cycles)
      - Streams, query and output buffers, key ring state (the next chunk is
        the first after reset), partitions, normalizer, ``SCORE_SCALE``,
        ``OUT_SCALE``, ``DROP_COUNT``, ``CHUNK_COUNT`` and, by the clear that

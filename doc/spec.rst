@@ -26,7 +26,13 @@ rescales the score, and ``SCORE_SCALE`` absorbs the factor of log2(e). The next
 section gives the exact fixed-point steps. The reference model
 (``model/attn_model.py``) follows them bit for bit, and its tests hold the
 result to floating-point softmax of the same scores within 3 LSB, with 99.5% of
-outputs within 1 LSB.
+outputs within 1 LSB, on random rows (scores spread by 0.5 to 8 units). A legal
+row whose keys sit near the end of the weights' range, about 10 units below the
+maximum (section Arithmetic), is further off. At a gain of 1, a first key 10
+units above 127 keys at ``x = 319`` (weight 1 for an exact 0.51), with V at +127
+for that key and -128 for the others, comes out 22 LSB away by the steps below;
+with that key at ``x = 31`` and the others at ``x = 320`` (weight 0 for an exact
+0.5), 50 LSB.
 
 Arithmetic
 ----------
