@@ -204,8 +204,12 @@ build/%/layout.png: build/%/final.odb scripts/layout_image.py
 # project's own checks run, each of them even after another has failed. Set
 # PROJECT_CHECKS to choose among them.
 PROJECT_CHECKS ?= floorplan scan_shift xprop_reset flat_timing clocks reset_ack
-check_floorplan = $(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)/final.odb && \
-	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb
+# The floorplan check reads the listed misses; both levels run before it
+# fails.
+check_floorplan = status=0; \
+	$(PYTHON) scripts/check_floorplan.py attn_head --final $(HEAD)/final.odb --misses scripts/misses.toml || status=1; \
+	$(PYTHON) scripts/check_floorplan.py attn_engine --final $(ENGINE)/final.odb --misses scripts/misses.toml || status=1; \
+	exit $$status
 check_scan_shift = $(PYTHON) scripts/scan_shift.py attn_head --db $(HEAD)/final.odb && \
 	$(PYTHON) scripts/scan_shift.py attn_engine --db $(ENGINE)/final.odb --partition attn_head=$(HEAD)/final.odb
 check_xprop_reset = $(PYTHON) scripts/xprop_reset.py && $(MAKE) $(A1_SOURCES) && \
@@ -215,33 +219,43 @@ check_xprop_reset = $(PYTHON) scripts/xprop_reset.py && $(MAKE) $(A1_SOURCES) &&
 # an unbounded reset path, and port budgets set without the mean-arrival
 # procedure, which flat timing must be seen to hand the top's registers.
 # Every mode, corner and level runs before the check fails.
+# Each bad input's log starts with a line that says so, since its FAIL
+# lines and figures are the check at work. No apostrophes: the commands are
+# quoted once more in project-checks.
+bad_input = echo "BAD INPUT: $(1). This run must fail; its FAIL lines and figures show the check at work, not the design."
 negative_flat_timing = mkdir -p build/checks/flat_unbounded && \
 	patch -s -o - constraints/attn_engine_func.sdc tests/cases/flat_timing_unbounded_reset.patch > build/checks/flat_unbounded/attn_engine_func.sdc && \
-	! SDC_DIR=build/checks/flat_unbounded MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_unbounded.log && \
+	! { $(call bad_input,a reset path left unbounded); \
+	SDC_DIR=build/checks/flat_unbounded MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl; } > build/checks/flat_unbounded.log && \
 	grep -q "^unconstrained endpoints: 1 " build/checks/flat_unbounded.log && \
 	grep -q "^  u_core_reset_sync.stage1_reg/D$$" build/checks/flat_unbounded.log && \
 	mkdir -p build/checks/flat_no_mean && \
 	sed -f tests/cases/flat_timing_no_mean.sed constraints/attn_engine_func.sdc > build/checks/flat_no_mean/attn_engine_func.sdc && \
-	! SDC_DIR=build/checks/flat_no_mean MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_no_mean.log && \
+	! { $(call bad_input,port budgets set without the mean-arrival procedure); \
+	SDC_DIR=build/checks/flat_no_mean MODE=func CORNER=ss $(STA) -no_splash -exit scripts/flat_timing.tcl; } > build/checks/flat_no_mean.log && \
 	grep -q "^flat timing func ss: FAIL (the SDC.s mean clock arrival was taken without the top.s own register list)$$" build/checks/flat_no_mean.log
 check_flat_timing = $(negative_flat_timing) || exit 1; status=0; \
 	for mode in func shift; do for corner in ss ff; do \
 	MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/flat_timing.tcl > build/flat_timing_$${mode}_$$corner.log || status=1; \
+	tail -n 1 build/flat_timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 negative_clocks = mkdir -p build/checks/clock_late_leaf && \
 	cat constraints/attn_head_func.sdc tests/cases/clock_report_late_leaf.sdc > build/checks/clock_late_leaf/attn_head_func.sdc && \
-	! SDC_DIR=build/checks/clock_late_leaf FLAT_TOP=attn_head MODE=func CORNER=ss $(STA) -no_splash -exit scripts/clock_report.tcl > build/checks/clock_late_leaf.log && \
+	! { $(call bad_input,one leaf of the partition clock made late); \
+	SDC_DIR=build/checks/clock_late_leaf FLAT_TOP=attn_head MODE=func CORNER=ss $(STA) -no_splash -exit scripts/clock_report.tcl; } > build/checks/clock_late_leaf.log && \
 	grep -q "^attn_head .*FAIL$$" build/checks/clock_late_leaf.log && \
 	grep -q "^    seq_start_q_reg " build/checks/clock_late_leaf.log
 check_clocks = $(negative_clocks) || exit 1; status=0; \
 	for top in attn_head attn_engine; do for mode in func shift; do for corner in ss ff; do \
 	FLAT_TOP=$$top MODE=$$mode CORNER=$$corner $(STA) -no_splash -exit scripts/clock_report.tcl > build/clock_report_$${top}_$${mode}_$$corner.log || status=1; \
+	tail -n 1 build/clock_report_$${top}_$${mode}_$$corner.log; \
 	done; done; done; exit $$status
 # Reset and acknowledge order on the routed top, one corner a run, seen
 # failing first on a reset register slowed by a derate.
 negative_reset_ack = mkdir -p build/checks/reset_ack_slow_reset && \
 	cat constraints/attn_engine_func.sdc tests/cases/reset_ack_slow_reset.sdc > build/checks/reset_ack_slow_reset/attn_engine_func.sdc && \
-	! SDC_DIR=build/checks/reset_ack_slow_reset CORNER=ss $(STA) -no_splash -exit scripts/reset_ack_order.tcl > build/checks/reset_ack_slow_reset.log && \
+	! { $(call bad_input,a reset register slowed by a derate); \
+	SDC_DIR=build/checks/reset_ack_slow_reset CORNER=ss $(STA) -no_splash -exit scripts/reset_ack_order.tcl; } > build/checks/reset_ack_slow_reset.log && \
 	grep -q "^reset and acknowledge order ss: FAIL (margin -" build/checks/reset_ack_slow_reset.log
 check_reset_ack = $(negative_reset_ack) || exit 1; status=0; \
 	for corner in ss ff; do \
@@ -259,24 +273,37 @@ script_reset_ack = scripts/reset_ack_order.tcl
 # sign-off of each level and the project's own checks. Sign-off's rebuilt
 # check compares the committed views, which make handoff-views copies by
 # hand, with the ones built here; the ECO revision's instance budget reads
-# the base's report.
-signoff: final
-	$(MAKE) eco-final
-	$(MAKE) a1-final
-	$(MAKE) handoff
-	$(SIGNOFF) run signoff/attn_head.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_head
-	$(SIGNOFF) run signoff/attn_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine
-	$(SIGNOFF) run signoff/attn_engine_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_eco
-	$(SIGNOFF) run signoff/attn_engine_a1.toml $(SIGNOFF_FLAGS) --out build/signoff/attn_engine_a1
-	$(MAKE) a1-erratum
-	$(MAKE) handoff-check
-	$(MAKE) eco-check
-	$(MAKE) a1-check
-	$(MAKE) project-checks
-	$(MAKE) leakage-report
+# the base's report. Every step after the base's build runs even when an
+# earlier one has failed, and the recipe ends with one line a step
+# (build/signoff/steps.txt) and fails if any step failed. A step whose only
+# failures are the listed misses of scripts/misses.toml reads OPEN, with
+# each miss and its figure.
+SIGNOFF_LEVELS := attn_head attn_engine attn_engine_eco attn_engine_a1
+SIGNOFF_STEPS := eco-final a1-final handoff $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+	a1-erratum handoff-check eco-check a1-check project-checks leakage-report
+STEPS_DIR := build/signoff/steps
 
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff: final scripts/step_verdict.py
+	@rm -rf $(STEPS_DIR) && mkdir -p $(STEPS_DIR); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step, its output also in $(STEPS_DIR)/$$step.log"; \
+	  { $(MAKE) $$step 2>&1; echo "step exit status: $$?"; } | tee $(STEPS_DIR)/$$step.log; \
+	done; \
+	$(PYTHON) scripts/step_verdict.py --out $(STEPS_DIR)/verdicts.txt $(foreach step,$(SIGNOFF_STEPS),$(STEPS_DIR)/$(step).log)
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# Each check prints one line when it starts and its verdict at the end, and
+# writes its whole output to build/checks/project_CHECK.log. A check runs
+# its bad inputs first, each of which must fail; their logs stay in
+# build/checks, and the FAIL lines in them are the check working. OPEN is a
+# check whose only failures are listed misses, each printed with its figure.
+PROJECT_VERDICTS := build/checks/project_verdicts.txt
 project-checks:
-	@status=0; for check in $(PROJECT_CHECKS); do \
+	@mkdir -p build/checks; rm -f $(PROJECT_VERDICTS); status=0; for check in $(PROJECT_CHECKS); do \
 	  case $$check in \
 	    floorplan) script=$(script_floorplan); command='$(check_floorplan)';; \
 	    scan_shift) script=$(script_scan_shift); command='$(check_scan_shift)';; \
@@ -284,12 +311,16 @@ project-checks:
 	    flat_timing) script=$(script_flat_timing); command='$(check_flat_timing)';; \
 	    clocks) script=$(script_clocks); command='$(check_clocks)';; \
 	    reset_ack) script=$(script_reset_ack); command='$(check_reset_ack)';; \
-	    *) echo "check $$check: FAIL, no such check"; status=1; continue;; \
+	    *) echo "check $$check: FAIL, no such check" | tee -a $(PROJECT_VERDICTS); status=1; continue;; \
 	  esac; \
-	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing"; status=1; continue; fi; \
-	  echo "check $$check: $$command"; \
-	  if sh -c "$$command"; then echo "check $$check: PASS"; else echo "check $$check: FAIL"; status=1; fi; \
-	done; exit $$status
+	  if [ ! -f $$script ]; then echo "check $$check: FAIL, $$script is missing" | tee -a $(PROJECT_VERDICTS); status=1; continue; fi; \
+	  log=build/checks/project_$$check.log; \
+	  echo "check $$check: running, its output in $$log"; \
+	  if sh -c "$$command" > $$log 2>&1; then verdict=PASS; if grep -q "^LISTED MISS " $$log; then verdict=OPEN; fi; \
+	  else verdict=FAIL; status=1; grep "FAIL\|rror" $$log | head -n 30; tail -n 5 $$log; fi; \
+	  echo "check $$check: $$verdict" | tee -a $(PROJECT_VERDICTS); \
+	  grep "^LISTED MISS " $$log | sed 's/^/  /' | tee -a $(PROJECT_VERDICTS); \
+	done; echo "project checks:"; cat $(PROJECT_VERDICTS); exit $$status
 
 # CI
 # Model tests, sign-off's function checks at both levels and stepping A1's
@@ -359,6 +390,29 @@ checks-negative:
 		--chains tests/cases/floorplan_bad_chains.txt > build/checks/floorplan_bad_spares_engine.log
 	grep -q "^spare keep-out .*FAIL$$" build/checks/floorplan_bad_spares_engine.log
 	grep -q "^spare channel .*(spare_north0_buffer_0, .*FAIL$$" build/checks/floorplan_bad_spares_engine.log
+	# Listed misses: one listed better than measured, one that passes and
+	# one that the check does not report each fail the check; one listed at
+	# its figure reads MISS while the items not listed still fail.
+	! $(PYTHON) scripts/check_floorplan.py attn_head --facts tests/cases/floorplan_bad_head.facts \
+		--final-facts tests/cases/floorplan_bad_spares.facts --chains tests/cases/floorplan_bad_chains.txt \
+		--misses tests/cases/misses_bad.toml > build/checks/floorplan_misses_bad.log
+	grep -q "^FAIL listed miss spare reach of attn_head is worse than listed: 83 um against 80 um$$" build/checks/floorplan_misses_bad.log
+	grep -q "^FAIL listed miss slvt share of attn_head now passes (.*); the listing is out of date$$" build/checks/floorplan_misses_bad.log
+	grep -q "^FAIL listed miss spare distance of attn_head is not an item of this check$$" build/checks/floorplan_misses_bad.log
+	! grep -q "MISS$$" build/checks/floorplan_misses_bad.log
+	! $(PYTHON) scripts/check_floorplan.py attn_head --facts tests/cases/floorplan_bad_head.facts \
+		--final-facts tests/cases/floorplan_bad_spares.facts --chains tests/cases/floorplan_bad_chains.txt \
+		--misses tests/cases/misses_listed.toml > build/checks/floorplan_misses_listed.log
+	grep -q "^spare reach .*MISS$$" build/checks/floorplan_misses_listed.log
+	grep -q "^spare halos .*FAIL$$" build/checks/floorplan_misses_listed.log
+	grep -q "^FLOORPLAN FAIL attn_head (11 checks failed)$$" build/checks/floorplan_misses_listed.log
+	# The signoff recipe's verdicts: a step without an exit status line, a
+	# failed sign-off and a missing log each fail it.
+	! $(PYTHON) scripts/step_verdict.py tests/cases/signoff_steps/eco-final.log tests/cases/signoff_steps/signoff-attn_head.log \
+		tests/cases/signoff_steps/signoff-attn_engine.log tests/cases/signoff_steps/project-checks.log \
+		build/checks/no_such_step.log > build/checks/signoff_steps_bad.log
+	grep -q "^signoff recipe: FAIL (3 of 5 steps failed: eco-final, signoff-attn_head, no_such_step)$$" build/checks/signoff_steps_bad.log
+	grep -q "^  project-checks  *OPEN$$" build/checks/signoff_steps_bad.log
 
 clean-head:
 	rm -rf $(HEAD)
@@ -515,12 +569,14 @@ checks-negative-handoff: $(call handoff_files,attn_head) scripts/check_handoff.p
 	for mode in func shift; do \
 	  sed -f tests/cases/handoff_clock_source.sed $(HANDOFF)/attn_head/attn_head_$$mode.sdc > $(HANDOFF_CASES)/attn_head/attn_head_$$mode.sdc || exit 1; \
 	done
-	! $(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF_CASES)/attn_head --report build/signoff/attn_head/report.json \
-		--work $(HANDOFF_CASES)/work > $(HANDOFF_CASES)/clock_source.log
+	! { $(call bad_input,the partition budgets counted from the clock source); \
+		$(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF_CASES)/attn_head --report build/signoff/attn_head/report.json \
+		--work $(HANDOFF_CASES)/work; } > $(HANDOFF_CASES)/clock_source.log
 	grep -q "^func   ss     setup  worst output port .*FAIL$$" $(HANDOFF_CASES)/clock_source.log
 	grep -q "^func   ff     hold   worst output port .*FAIL$$" $(HANDOFF_CASES)/clock_source.log
-	! $(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF)/attn_head --report $(HANDOFF_CASES)/no_report.json \
-		--work $(HANDOFF_CASES)/work > $(HANDOFF_CASES)/no_report.log
+	! { $(call bad_input,a sign-off report that is not there); \
+		$(PYTHON) scripts/check_handoff.py attn_head --views $(HANDOFF)/attn_head --report $(HANDOFF_CASES)/no_report.json \
+		--work $(HANDOFF_CASES)/work; } > $(HANDOFF_CASES)/no_report.log
 	grep -q "^FAIL: .*no_report.json is missing$$" $(HANDOFF_CASES)/no_report.log
 	LIBERTY=$(HANDOFF)/attn_head/attn_head_ss.lib SDC=tests/cases/handoff_soc_signed.sdc \
 		$(STA) -no_splash -exit scripts/check_handoff_limits.tcl > $(HANDOFF_CASES)/soc_signed.log

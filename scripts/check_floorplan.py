@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from fnmatch import fnmatch
 from pathlib import Path
 
@@ -438,7 +439,7 @@ def check_level(level, facts, final, chains, results):
            + (f" ({', '.join(inside[:3])})" if inside else ""), not inside and not rows and not rails)
 
 
-def check_spares(level, facts, source, results):
+def check_spares(level, facts, source, results, figures_of):
     insts = facts["insts"]
     die = facts["die"]
 
@@ -499,6 +500,7 @@ def check_spares(level, facts, source, results):
             far_cell = name
     result("spare reach", f"farthest logic cell {far_cell} at {farthest:.1f} um from a cluster "
            f"(limit {SPARE_REACH:g} um, center to center)", bool(centers) and farthest <= SPARE_REACH)
+    figures_of[len(results) - 1] = round(farthest, 1)
 
     # CONNECTIONS
     pins = facts["spare_pins"]
@@ -604,6 +606,7 @@ def main():
     parser.add_argument("--facts", help="facts already dumped, instead of reading the database")
     parser.add_argument("--final-facts", help="facts already dumped, instead of reading the final database")
     parser.add_argument("--work", default="build/checks", help="folder for the dumped facts")
+    parser.add_argument("--misses", help="listed misses (scripts/misses.toml), reported as MISS while no worse than listed")
     arguments = parser.parse_args()
     level = arguments.level
     settings = Path(arguments.settings or f"flow/{level}.tcl")
@@ -643,18 +646,91 @@ def main():
     chains = read_chains(Path(arguments.chains or build_root / level / "scan_chains.txt"))
 
     results = []
+    figures_of = {}
     check_level(level, facts, final, chains, results)
     if spare_facts is None:
         results.append(("spares", "not judged, no database after legalization given", "NOT RUN"))
     else:
-        check_spares(level, *spare_facts, results)
-    print(f"floorplan {level}: {source}")
+        check_spares(level, *spare_facts, results, figures_of)
+    misses = read_misses(Path(arguments.misses), level) if arguments.misses else {}
+    problems = apply_misses(level, results, figures_of, misses)
+    print(f"floorplan {level}: {source}" + (f", listed misses {arguments.misses}" if arguments.misses else ""))
     width = max(len(name) for name, _, _ in results)
     for name, figure, verdict in results:
         print(f"{name:{width}s}  {figure}  {verdict}")
+    for problem in problems:
+        print(f"FAIL {problem}")
     failed = [name for name, _, verdict in results if verdict == "FAIL"]
-    print(f"FLOORPLAN {'FAIL' if failed else 'PASS'} {level}" + (f" ({len(failed)} checks failed)" if failed else ""))
-    return 1 if failed else 0
+    missed = [name for name, _, verdict in results if verdict == "MISS"]
+    for name in missed:
+        miss = misses[name]
+        print(f"LISTED MISS floorplan {level} {name}: {figures_of[results_index(results, name)]:g} {miss['unit']}, "
+              f"limit {miss['limit']:g} {miss['unit']}, listed at {miss['figure']:g} {miss['unit']}")
+    if failed or problems:
+        verdict = f"FAIL {level} ({len(failed) + len(problems)} checks failed)"
+    elif missed:
+        verdict = f"OPEN {level} ({len(missed)} listed misses: {', '.join(missed)})"
+    else:
+        verdict = f"PASS {level}"
+    print(f"FLOORPLAN {verdict}")
+    return 1 if failed or problems else 0
+
+
+def results_index(results, name):
+    return next(index for index, (item, _, _) in enumerate(results) if item == name)
+
+
+def read_misses(path, level):
+    """The listed misses of this check and level, by item."""
+    try:
+        with open(path, "rb") as handle:
+            listing = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"listed misses {path} cannot be read ({error})")
+    unknown = set(listing) - {"miss"}
+    if unknown:
+        raise CheckError(f"listed misses {path}: unknown keys {sorted(unknown)}")
+    misses = {}
+    for entry in listing.get("miss", []):
+        keys = {"check", "level", "item", "figure", "unit", "limit", "reason"}
+        if set(entry) != keys:
+            raise CheckError(f"listed misses {path}: an entry must have exactly the keys {sorted(keys)}, "
+                             f"not {sorted(entry)}")
+        if not isinstance(entry["figure"], (int, float)) or not isinstance(entry["limit"], (int, float)):
+            raise CheckError(f"listed misses {path}: figure and limit of {entry['item']} must be numbers")
+        if not entry["reason"].strip():
+            raise CheckError(f"listed misses {path}: {entry['item']} has no reason")
+        if entry["check"] == "floorplan" and entry["level"] == level:
+            if entry["item"] in misses:
+                raise CheckError(f"listed misses {path}: {entry['item']} is listed twice for {level}")
+            misses[entry["item"]] = entry
+    return misses
+
+
+def apply_misses(level, results, figures_of, misses):
+    """Marks each listed item that fails by no more than its listed figure
+    as MISS, and returns what is wrong with the listing: an item that is
+    not reported, has no figure, now passes, or is worse than listed."""
+    problems = []
+    for item, miss in misses.items():
+        if not any(name == item for name, _, _ in results):
+            problems.append(f"listed miss {item} of {level} is not an item of this check")
+            continue
+        index = results_index(results, item)
+        name, figure, verdict = results[index]
+        value = figures_of.get(index)
+        if verdict == "PASS":
+            problems.append(f"listed miss {item} of {level} now passes ({figure}); the listing is out of date")
+        elif value is None:
+            problems.append(f"listed miss {item} of {level} has no figure to compare")
+        elif verdict != "FAIL":
+            problems.append(f"listed miss {item} of {level} was {verdict}")
+        elif value > miss["figure"]:
+            problems.append(f"listed miss {item} of {level} is worse than listed: {value:g} {miss['unit']} "
+                            f"against {miss['figure']:g} {miss['unit']}")
+        else:
+            results[index] = (name, figure, "MISS")
+    return problems
 
 
 if __name__ == "__main__":
