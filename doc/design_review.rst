@@ -618,3 +618,47 @@ database) with A0's hand-off netlist. Runs named here are recorded in
      - The check reads the stepping's ``ID`` from the RTL it simulates, and
        runs on A1's RTL too.
      - ``xprop_reset`` in ``make project-checks``.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+S-1 and S-2 come from a report of ``make signoff`` on a clean checkout of
+commit 2a16db6, which ended with exit status 2 on two machines, and from
+run ``clean27`` (``runs/clean27.rst``), which rebuilt that checkout here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - ID
+     - Sev
+     - Finding
+     - Change
+     - Evidence
+   * - S-1
+     - S
+     - The floorplan check fails on the top's spare reach (26.6 um against
+       25 um), a property of A0's placement that A1 keeps, so every clean
+       build ended with exit status 2; the recipe stopped at that step, and
+       the leakage report after it did not run.
+     - ``scripts/misses.toml`` lists the miss with its figure, limit and
+       reason. The floorplan check reports a listed item as MISS while its
+       figure is no worse than listed and ends OPEN; a worse figure, a
+       listed item that passes or is not reported, and any failure not
+       listed still fail. The limit is unchanged. Every step of the recipe
+       runs, and ``scripts/step_verdict.py`` gives each step's verdict and
+       the recipe's (PASS, OPEN or FAIL).
+     - ``checks-negative``: listed misses on bad inputs, and step logs with
+       a missing exit status, a failed sign-off and a missing log; run
+       ``clean27``.
+   * - S-2
+     - m
+     - The recipe echoed each check's whole command line, bad inputs first,
+       and the logs of the bad inputs (the partition's hand-off views with
+       budgets counted from the clock source: -190.33 ps setup, FAIL) read
+       like the design's results.
+     - Each check prints one line when it starts, its failing lines and its
+       verdict, and keeps its output in ``build/checks/project_CHECK.log``;
+       the logs of bad inputs that print timing figures start with a
+       ``BAD INPUT`` line.
+     - Run ``clean27``'s output (``runs/clean27.rst``).

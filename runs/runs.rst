@@ -152,3 +152,12 @@ Runs that decided something have a record of their own beside this table.
      - as ``release11c``
      - 0 router, 0 deck
      - as ``release11c``; A1 as ``a1``
+   * - ``clean27``
+     - attn_head, attn_engine, attn_engine_eco, attn_engine_a1
+     - ``make signoff`` from a clean checkout: the build at 2a16db6, the later steps at 2d862e5 (see ``runs/clean27.rst``); A0's top equal to its fingerprint
+     - +20.1, +20.0, +20.0, +20.0 (sign-off, SS, extracted)
+     - 0
+     - +19.5, +2.5, +1.7, +2.5 (sign-off, FF, extracted)
+     - as ``release11c``
+     - 0 router, 0 deck
+     - as ``release11c``; A1 as ``a1``

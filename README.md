@@ -89,17 +89,18 @@ holds (md5 of `final.odb`, and of `final.gds` with its header dates zeroed).
 Release 1.2 (see Release below): stepping A1 is signed off beside A0 and the
 I/O ECO revision. All four configurations pass `signoff run --release`
 with an empty pending list, and A1's `frozen` check shows a metal-only
-change of A0. One of the project's own checks fails at the top, as in
-release 1.1 (spare reach, below).
+change of A0. One item of the project's own checks is missed: the top's
+spare reach, 26.6 um against 25 um, a property of A0's placement. It is
+listed in `scripts/misses.toml` with its figure and reason, so the
+floorplan check reads OPEN, not PASS.
 
-Own checks in run `release12`: A0's erratum on the A1 testbench, the
-hand-off views of all four levels (within 0.05 ps of sign-off), the I/O
-ECO revision's and A1's own checks, scan shift, the reset check on A0's
-and A1's RTL, flat timing, the clock report, the reset and acknowledge
-order and the leakage report pass; the floorplan check fails on the top's
-spare reach. CI: `.ci/run` with an empty HOME printed `ci: 5 passed,
-0 failed` in a clean clone of commit ad8cd5c (755 s); later commits change
-only records and documents.
+`make signoff` from a clean checkout, run `clean27` (`runs/clean27.rst`):
+the flow of commit 2a16db6 built every level and A0's top equals its
+fingerprint; the recipe of commit 2d862e5 (no file a stage reads changed)
+ran every later step. All four sign-offs SIGNOFF PASS, every step passes
+but `project-checks`, which is OPEN on the listed miss, and the recipe ends
+`signoff recipe: OPEN (13 steps)` with exit status 0. CI: `.ci/run` with an empty HOME printed
+`ci: 5 passed, 0 failed` in a clean clone of commit 2d862e5 (12 minutes).
 
 Closed in this release:
 
@@ -129,9 +130,11 @@ Closed in this release:
 
 Open and weak points, with their records:
 
-- The top's spare reach check fails at A0 (26.6 um on `wire6431`, limit
-  25 um). It is a property of A0's masks, which A1 keeps; the fix (spare
-  top-up after legalization, commit 696724f) waits for a full-layer base.
+- Listed miss: the top's spare reach at A0 is 26.6 um (`wire6431`, limit
+  25 um, `scripts/misses.toml`). A1 is a metal-only change and keeps every
+  cell where A0 placed it, so only a new full-layer base can change it; a
+  spare top-up after legalization for such a base is in commit 696724f,
+  not in the flow.
 - A1 routes its changed nets in a scratch session with every other net as
   special wiring, and the router does not apply corner spacing against
   special wiring. The script finds such markers with the router's checker
@@ -143,11 +146,10 @@ Open and weak points, with their records:
   longer asks, and is seen failing on its bad input.
 - The A1 testbench reaches only the ports, so the scale-write edge and the
   partitions' reset latency (F-3) are stated from the RTL, not tested.
-- Run `release12` built the base in a clean clone of commit b08c998 while
-  A1's flow was being written, then pulled the later commits into the same
-  clone for A1, the hand-off views and sign-off; no base stage was run
-  again (`runs/release12.rst`). No single uninterrupted `make signoff` of
-  the release's own commit was run.
+- Run `clean27` ran `make signoff` in two parts: `make final` at commit
+  2a16db6 (after a first start stopped by hand in the partition's
+  placement) and the recipe's later steps at commit 2d862e5. No single
+  uninterrupted `make signoff` of one commit was run.
 - The top's `placed.odb` is not bit-repeatable in two cells' orientation;
   the tree stage sets them again and every later database is repeatable
   (`runs/release12.rst`).
@@ -212,8 +214,8 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: model tests, sign-off's lock, design, bench, mutant and coverage checks at both levels, A1's design and bench checks and A0's erratum on the A1 testbench, the partition through global placement with its constraint checks, `signoff run --early` at both levels, and the project's floorplan, reset and negative checks |
 | `make place` | Both levels through detailed placement |
 | `make final` | Both levels to routed databases and GDS, with the partition's LEF and Liberty views |
-| `make signoff` | Everything from a clean checkout: both levels, the I/O ECO revision and stepping A1 to GDS, the hand-off views, `signoff run` at each of the four (`SIGNOFF_FLAGS=--release` for a release), A0's erratum on the A1 testbench, the ECO's and A1's own checks and the project's own checks (about three hours on 8 threads) |
-| `make project-checks` | The project's own checks on the final databases: floorplan, scan shift, reset simulation (A0 and A1), flat timing, clock report, reset and acknowledge order |
+| `make signoff` | Everything from a clean checkout: both levels, the I/O ECO revision and stepping A1 to GDS, the hand-off views, `signoff run` at each of the four (`SIGNOFF_FLAGS=--release` for a release), A0's erratum on the A1 testbench, the hand-off, ECO and A1 checks, the project's own checks and the leakage report. Every step after the build runs even when another fails; each step's output is kept in `build/signoff/steps/`. The last lines give each step's verdict and the recipe's: PASS, OPEN (the only failures are listed misses, each printed with its figure; exit 0) or FAIL (exit 2) |
+| `make project-checks` | The project's own checks on the final databases: floorplan, scan shift, reset simulation (A0 and A1), flat timing, clock report, reset and acknowledge order. Each check's output goes to `build/checks/project_CHECK.log`, and its verdict is PASS, OPEN (its only failures are listed in `scripts/misses.toml`, each printed with its figure) or FAIL. `build/checks/` also holds the checks' own test runs, most of them on bad inputs that must fail: their FAIL lines are the check at work, and those that print timing figures start with a `BAD INPUT` line |
 | `make handoff-views` | Copies the small hand-off views of every level into `handoff/` (by hand, after a change that moves them) |
 | `make handoff` | The integration views of each level in `build/handoff/` |
 | `make handoff-check` | Times each level's hand-off views alone in `sta` against its last sign-off report, after its checks' bad inputs |
